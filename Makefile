@@ -10,7 +10,7 @@ all: place
 include flow/flow.mk
 
 # own tests
-.PHONY: ci gray-code bench depth unit-cells fifo-loop four-state check-flow
+.PHONY: ci gray-code bench depth unit-cells fifo-loop four-state check-flow scan-shift
 gray-code:
 	tests/gray_code/run.sh
 
@@ -34,8 +34,15 @@ four-state: build/flow/synth.v
 	tests/four_state/run.sh
 	tests/four_state/run.sh case
 
-# constraints, macros and supplies of the placed database in func mode, then a database with an
-# open supply pin, which must fail
+# every scan chain shifts a pattern through, on the netlist of a database (default: the final one),
+# and a copy with one chain broken must fail
+SCAN_DB ?= build/flow/final.odb
+scan-shift:
+	tests/scan_shift/run.sh $(SCAN_DB)
+	tests/scan_shift/run.sh case $(SCAN_DB)
+
+# constraints, macros, supplies and AXI feed-through of the placed database in func mode, then
+# databases with an open supply pin and with an AXI input-to-output path, which must fail
 check-flow: build/flow/detail_place.odb
 	CHECK_MODE=func CHECK_DB=$< openroad -no_init -threads $(THREADS) -exit scripts/check_flow.tcl
 	@mkdir -p build/cases
@@ -44,13 +51,19 @@ check-flow: build/flow/detail_place.odb
 	  scripts/check_flow.tcl >> build/cases/flow_open_supply.log 2>&1; then \
 	  echo "flow_open_supply: check passed a database with an open supply pin"; exit 1; fi
 	grep "^FAIL  supply_pins" build/cases/flow_open_supply.log
+	CASE_DB=build/cases/flow_axi_feedthrough.odb openroad -no_init -threads $(THREADS) -exit tests/cases/flow_axi_feedthrough.tcl > build/cases/flow_axi_feedthrough.log 2>&1
+	@if CHECK_MODE=func CHECK_DB=build/cases/flow_axi_feedthrough.odb openroad -no_init -threads $(THREADS) -exit \
+	  scripts/check_flow.tcl >> build/cases/flow_axi_feedthrough.log 2>&1; then \
+	  echo "flow_axi_feedthrough: check passed a database with an AXI input-to-output path"; exit 1; fi
+	grep "^FAIL  axi_feedthrough" build/cases/flow_axi_feedthrough.log
 
 # CI: the pointer code test, the depth sweep, then the lock, the design description, every bench
 # run, coverage and mutants; then the flow through detailed placement, the floorplan targets and
-# their failing cases, the flow checks and their case, the four-state check, and the early sign-off
-# run on the placed database.
+# their failing cases, the flow checks and their cases, the four-state check, the scan shift
+# simulation on the placed netlist, and the early sign-off run on the placed database.
 ci: gray-code depth
 	signoff run signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	$(MAKE) THREADS=$(THREADS) place
 	$(MAKE) THREADS=$(THREADS) check-floorplan check-floorplan-cases check-flow four-state
+	$(MAKE) THREADS=$(THREADS) scan-shift SCAN_DB=build/flow/detail_place.odb
 	signoff run signoff/screechowl_tdf.toml --early build/flow/detail_place.odb -j 4 --out build/signoff/early

@@ -96,9 +96,9 @@ run (``+test=NAME``), script or flow run that covers it, and its state.
        path.
      - low
      - Every AXI output is registered.
-     - on the placed database of the flow at e6d6794, in ``func`` mode,
-       ``report_checks -unconstrained`` from the 73 AXI inputs to the 41 AXI
-       outputs finds no path (a query by hand, not yet a committed check)
+     - ``axi_feedthrough`` in the flow check finds no ``func`` mode path
+       from the 73 AXI inputs to the 41 AXI outputs of the placed database,
+       and fails on a buffer from ``axi_wvalid`` to ``axi_awready``
    * - S1
      - Software writes a downstream frame word by word while the RMC symbol
        starts, and the symbol carries half old and half new words; an

@@ -19,6 +19,13 @@ proc result {name passed detail} {
   }
 }
 
+# Each check runs on its own, and one that cannot read what it needs fails.
+proc check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    result $name 0 "cannot check: $message"
+  }
+}
+
 # constraints of the mode given
 set mode $::env(CHECK_MODE)
 read_sdc constraints/$mode.sdc
@@ -26,6 +33,20 @@ read_sdc constraints/screechowl_tdf.sdc
 result unconstrained_$mode [check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks] \
   "endpoints, clocks and loops"
 set block [ord::get_db_block]
+
+# AXI input to AXI output
+# Every AXI output is registered, because the two 12.6 ns budgets add up to more than the 25.16 ns period.
+check axi_feedthrough {
+  set inputs [get_ports axi_* -filter "direction == input"]
+  set outputs [get_ports axi_* -filter "direction == output"]
+  if {![llength $inputs] || ![llength $outputs]} { error "no AXI ports" }
+  set paths {}
+  foreach end [find_timing_paths -from $inputs -to $outputs -unconstrained -group_path_count 100 -endpoint_path_count 1] {
+    lappend paths "[get_full_name [lindex [[$end path] pins] end]] to [get_full_name [$end pin]]"
+  }
+  result axi_feedthrough [expr {![llength $paths]}] \
+    "$mode mode, [llength $paths] paths from [llength $inputs] inputs to [llength $outputs] outputs [join [lrange $paths 0 4] {, }]"
+}
 
 # macros
 set core [$block getCoreArea]
