@@ -10,7 +10,7 @@ all: place
 include flow/flow.mk
 
 # own tests
-.PHONY: ci gray-code bench depth unit-cells fifo-loop four-state check-flow scan-shift
+.PHONY: ci gray-code bench depth unit-cells fifo-loop four-state check-flow scan-shift check-clock-tree
 gray-code:
 	tests/gray_code/run.sh
 
@@ -40,6 +40,13 @@ SCAN_DB ?= build/flow/final.odb
 scan-shift:
 	tests/scan_shift/run.sh $(SCAN_DB)
 	tests/scan_shift/run.sh case $(SCAN_DB)
+
+# skew and insertion delay of every clock tree at each corner, on a database (default: the final
+# one), and a tree with a late leaf, which must fail
+TREE_DB ?= build/flow/final.odb
+check-clock-tree:
+	THREADS=$(THREADS) scripts/check_clock_tree.sh $(TREE_DB)
+	THREADS=$(THREADS) scripts/check_clock_tree.sh case
 
 # constraints, macros, supplies and AXI feed-through of the placed database in func mode, then
 # databases with an open supply pin and with an AXI input-to-output path, which must fail
