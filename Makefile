@@ -3,8 +3,8 @@
 # Tool threads for every OpenROAD and Yosys run; other jobs share the machine.
 THREADS ?= 8
 
-.PHONY: all
-all: place
+.PHONY: all signoff
+all: final
 
 # physical flow: synth, floorplan, place, groute, check-floorplan, check-floorplan-cases
 include flow/flow.mk
@@ -63,6 +63,17 @@ check-flow: build/flow/detail_place.odb
 	  scripts/check_flow.tcl >> build/cases/flow_axi_feedthrough.log 2>&1; then \
 	  echo "flow_axi_feedthrough: check passed a database with an AXI input-to-output path"; exit 1; fi
 	grep "^FAIL  axi_feedthrough" build/cases/flow_axi_feedthrough.log
+
+# Everything from a clean checkout: the flow to GDS, our own checks on the final database, then the
+# whole sign-off run. Every step runs, and the target fails if any of them failed.
+signoff: final
+	@status=0; \
+	CHECK_DB=build/flow/final.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) THREADS=$(THREADS) scan-shift || status=1; \
+	$(MAKE) THREADS=$(THREADS) check-clock-tree || status=1; \
+	$(MAKE) THREADS=$(THREADS) four-state || status=1; \
+	signoff run signoff/screechowl_tdf.toml -j 4 || status=1; \
+	exit $$status
 
 # CI: the pointer code test, the depth sweep, then the lock, the design description, every bench
 # run, coverage and mutants; then the flow through detailed placement, the floorplan targets and

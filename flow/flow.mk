@@ -6,13 +6,16 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 STAGE_TIME = env time -f "%C: %e s, %M KB" -a -o $(FLOW)/logs/stage_times.txt
 ORFS_RESULTS := $(FLOW)/orfs/results/sky130hd/screechowl_tdf/base
 
-.PHONY: synth floorplan place groute check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan place cts groute route final check-floorplan check-floorplan-cases FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/scan.odb
 place: $(FLOW)/detail_place.odb
+cts: $(FLOW)/cts.odb
 groute: $(FLOW)/global_route.odb
+route: $(FLOW)/final.odb
+final: $(FLOW)/final.gds
 
 # Content keys
 # A stage reruns when the hash of its committed inputs changes. File dates are not used, so a fresh
@@ -32,7 +35,10 @@ KEY_stitch := flow/stitch.tcl $(STAGE_SETTINGS)
 KEY_channels := flow/channels.tcl $(STAGE_SETTINGS)
 KEY_repair := flow/repair.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_place := flow/detail_place.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_global_route := flow/global_route.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_cts := flow/cts.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_global_route := flow/global_route.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_detail_route := flow/detail_route.tcl $(STAGE_SETTINGS)
+KEY_gds := flow/gds.sh flow/gds.py
 
 $(FLOW)/keys/%.key: FORCE
 	@mkdir -p $(@D) $(FLOW)/logs $(FLOW)/reports
@@ -71,7 +77,17 @@ $(eval $(call stage,stitch,$(FLOW)/global_place.odb))
 $(eval $(call stage,channels,$(FLOW)/stitch.odb))
 $(eval $(call stage,repair,$(FLOW)/channels.odb))
 $(eval $(call stage,detail_place,$(FLOW)/repair.odb))
-$(eval $(call stage,global_route,$(FLOW)/detail_place.odb))
+$(eval $(call stage,cts,$(FLOW)/detail_place.odb))
+$(eval $(call stage,global_route,$(FLOW)/cts.odb))
+$(eval $(call stage,detail_route,$(FLOW)/global_route.odb))
+
+# final database
+$(FLOW)/final.odb: $(FLOW)/detail_route.odb
+	cp $< $@
+
+# GDS
+$(FLOW)/final.gds: $(FLOW)/keys/gds.key $(FLOW)/final.odb
+	$(STAGE_TIME) flow/gds.sh $(FLOW)/final.odb $@ > $(FLOW)/logs/gds.log 2>&1 || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 
 # pictures
 $(FLOW)/reports/%.png: $(FLOW)/%.odb flow/image.tcl

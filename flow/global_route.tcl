@@ -1,7 +1,9 @@
-# Trial global route of the placed design
+# Global route, timing repair on its parasitics, antenna repair
 source flow/settings.tcl
-read_db build/flow/detail_place.odb
+read_db build/flow/cts.odb
 source flow/timing.tcl
+source flow/tree_constraints.tcl
+set_dont_use $dont_use
 
 # layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -9,15 +11,15 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A trial route must finish, so it keeps its overflow and the report shows where.
+# The route keeps any overflow left after its iterations, so that the report shows where it is.
 set congestion_report build/flow/reports/congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $congestion_report
-write_db build/flow/global_route.odb
+global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
+puts "before repair"
 report_worst_slack -max
-report_tns
 report_worst_slack -min
+report_tns
 
 # overflow by bank channel
 # Each congested gcell in the report is counted in the channel that holds its centre.
@@ -86,3 +88,37 @@ foreach name [concat [lsort -unique [dict keys $regions]] elsewhere] {
   puts [format "overflow: %-18s %6d in %5d gcells" $name $amount $count]
 }
 puts "overflow: total $total_overflow"
+
+# repair on the route's parasitics
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+
+# antennas
+# The SRAM views carry a gate area on every input pin, so nets into the macros are judged too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+check_antennas
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set report build/flow/reports/global_route_timing.rpt
+file delete -force $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format slack_only >> $report
+  report_checks -path_delay min -scenes $corner -format slack_only >> $report
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
+report_design_area
+
+write_db build/flow/global_route.odb

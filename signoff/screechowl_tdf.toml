@@ -102,17 +102,21 @@ output_ns = [1.0, 12.6]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
 
-# macros, with the bench's quiet models
+# macros, with the bench's quiet models and the flow's run-time LEF copies, which add an antenna
+# gate area to every input pin (flow/sram_views.sh)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/models/sram_1rw1r_model.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/models/sram_1rw1r_model.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv", "tb/models/sram_1rw1r_model.sv"]
 
 [[timing.macro_pin]]

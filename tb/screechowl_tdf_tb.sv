@@ -1642,6 +1642,10 @@ module screechowl_tdf_tb;
     bit maybe;
     if (!vec_ds_check)
       return;
+    // The clock's first fall at time 0 comes before any edge, when the reset has not yet acted on the
+    // registers (a gate-level run starts them at any value).
+    if (cycle == 0)
+      return;
     if (!rst_n || cycle < core_release_cycle + 2) begin
       if (vec_ds_valid !== 1'b0)
         fail("vec_ds_valid high during reset");
