@@ -6,25 +6,14 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 # trees
-repair_clock_inverters
-# The tree builder stops with CTS-0118 when it looks for its dummy load cell, so it adds none.
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-  -balance_levels -repair_clock_nets -dont_use_dummy_load
-
-# The configuration tree's root buffer sits among its sinks, 2.5 mm from the pin, and that wire
-# broke the 0.75 ns slew limit at the first tree.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 600
-
+source flow/clock_trunk.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-estimate_parasitics -placement
-source flow/tree_constraints.tcl
 
-set report build/flow/reports/cts_timing.rpt
-file delete -force $report
+# Parasitics are estimated after the constraints make the clocks propagated. Estimated before, the
+# fast corner's hold read 0.16 ns better than it was.
+source flow/tree_constraints.tcl
+estimate_parasitics -placement
 report_clock_latency -include_internal_latency > build/flow/reports/cts_latency.rpt
 puts "before repair"
 report_worst_slack -max
@@ -41,16 +30,7 @@ global_connect
 
 estimate_parasitics -placement
 puts "after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format slack_only >> $report
-  report_checks -path_delay min -scenes $corner -format slack_only >> $report
-}
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
-report_design_area
+source flow/stage_report.tcl
+stage_report cts
 
 write_db build/flow/cts.odb

@@ -3,9 +3,9 @@ source flow/settings.tcl
 read_db build/flow/global_route.odb
 
 # routing
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set drc_report build/flow/reports/route_drc.rpt
-set route_args [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas that the global route's repair missed get diodes, and the changed nets are routed again.

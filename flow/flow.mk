@@ -35,8 +35,8 @@ KEY_stitch := flow/stitch.tcl $(STAGE_SETTINGS)
 KEY_channels := flow/channels.tcl $(STAGE_SETTINGS)
 KEY_repair := flow/repair.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_place := flow/detail_place.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_cts := flow/cts.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_global_route := flow/global_route.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_cts := flow/cts.tcl flow/clock_trunk.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_global_route := flow/global_route.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_route := flow/detail_route.tcl $(STAGE_SETTINGS)
 KEY_gds := flow/gds.sh flow/gds.py
 

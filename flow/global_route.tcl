@@ -11,9 +11,18 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The tree's root nets carry a double-spacing rule. Where the route overflowed, the router dropped
+# it a few nets at a time, each time with another round of ten iterations, so it is dropped up front.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The route keeps any overflow left after its iterations, so that the report shows where it is.
+# Fifty iterations took 40 minutes a round on the tree's database and did not clear the overflow.
 set congestion_report build/flow/reports/congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion_report
+global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 puts "before repair"
@@ -90,35 +99,26 @@ foreach name [concat [lsort -unique [dict keys $regions]] elsewhere] {
 puts "overflow: total $total_overflow"
 
 # repair on the route's parasitics
-global_route -start_incremental
+# Repair inside an incremental route stopped with GRT-0232 on the remaining overflow, so the design
+# is repaired on the first route's parasitics, legalized and routed again.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental -allow_congestion
 global_connect
+grt::clear_route_guides
+global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $congestion_report
 
 # antennas
 # The SRAM views carry a gate area on every input pin, so nets into the macros are judged too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 check_antennas
 
 estimate_parasitics -global_routing
 puts "after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set report build/flow/reports/global_route_timing.rpt
-file delete -force $report
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format slack_only >> $report
-  report_checks -path_delay min -scenes $corner -format slack_only >> $report
-}
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
-report_design_area
+source flow/stage_report.tcl
+stage_report global_route
 
 write_db build/flow/global_route.odb
