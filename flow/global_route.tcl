@@ -99,20 +99,28 @@ foreach name [concat [lsort -unique [dict keys $regions]] elsewhere] {
 puts "overflow: total $total_overflow"
 
 # repair on the route's parasitics
-# Repair inside an incremental route stopped with GRT-0232 on the remaining overflow, so the design
-# is repaired on the first route's parasitics, legalized and routed again.
+# The incremental route must allow the remaining overflow, or it stops repair with GRT-0232.
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+global_route -end_incremental -allow_congestion
 global_connect
-grt::clear_route_guides
-global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $congestion_report
 
 # antennas
 # The SRAM views carry a gate area on every input pin, so nets into the macros are judged too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+global_connect
+
+# The diodes' nets, rerouted round the overflow, broke the slew limit at 126 pins, so the electrical
+# repair runs once more.
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
 global_connect
 check_antennas
 
