@@ -616,11 +616,18 @@ Clock and power
 
 The core tree enters at the middle of the north edge, drops through the channel
 between columns 1 and 2 to the channel between the bank rows, and runs east
-and west from there with one tap per column. The farthest sinks are about 3.3
-mm of wire from the pin, which leaves margin on the 3.5 ns insertion delay at
-ss. The configuration tree enters beside it and its root is delayed to match
-the core's insertion delay within the 0.6 ns skew target. Each port tree stays
-in its column's south region (3.0 ns insertion delay, 0.5 ns skew).
+and west from there to the channels between columns 0 and 1 and between
+columns 2 and 3. There it branches to the north band, the row channel and the
+mouths of the south region's channels, with a tap for each region and column.
+No trunk buffer drives more than about 700 um. The SRAM clock pins hang on the
+nearest leaf of the register tree, and the clock gates of the upstream FIFOs
+get a tap for each port. The farthest sinks are about 3.3 mm of wire from the
+pin, and the insertion delay target is 3.5 ns at ss. The configuration tree
+enters beside it and follows the core trunk, with one stage more at its root,
+so that it matches the core's insertion delay within the 0.6 ns skew target.
+Each port tree stays in its column's south region (3.0 ns insertion delay,
+0.5 ns skew). The flow builds the trunks by hand and the tree builder builds
+below the taps (run record cts-2).
 
 The grid has met1 rails, met4 stripes and met5 straps; the macros join it
 through met5 straps across their met4 rings, and the block's supply pins are

@@ -5,15 +5,14 @@ read_db build/flow/global_route.odb
 # routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set drc_report build/flow/reports/route_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+# The global route leaves nets straight across banks that block every vertical layer, and the shorts
+# there did not clear: a first route went from 36,088 violations to 2,518 in ten iterations and 40
+# minutes, and was then losing about 60 an iteration. The route stops after 12.
+set route_args [list -output_drc $drc_report -droute_end_iter 12 -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas that the global route's repair missed get diodes, and the changed nets are routed again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-  global_connect
-  detailed_route {*}$route_args
-}
+# Antennas left by the global route's repair are only reported: a round of diodes would route the
+# shorts' areas through every iteration again.
 check_antennas -report_file build/flow/reports/antennas.rpt
 
 # filler cells

@@ -15,3 +15,9 @@ the runs that decided something.
 * ``groute-2.rst``: the global route after the repeaters, and what is left.
 * ``groute-3.rst``: the repeaters spread over the channel junctions, and the
   ``vec`` registers that still sit far from their pins.
+* ``cts-1.rst``: the first clock trees from the stock tree builder, which
+  miss the core's skew and insertion targets.
+* ``cts-2.rst``: the planned core trunk, which meets every tree target on
+  estimated wires.
+* ``groute-4.rst``: the first global route in the flow after the tree, the
+  repair inside it, and the nets that cross the banks.

@@ -2,7 +2,7 @@ groute-3: repeaters spread over the channel junctions
 =====================================================
 
 We read groute-2's worst paths and its congestion picture
-(``doc/images/congestion.png``). The picture shows the remaining overflow in
+(then ``doc/images/congestion.png``, since replaced by groute-4's). The picture shows the remaining overflow in
 three spots, each where a column channel meets the row channel, and most of it
 at the channel between columns 0 and 1. These are the points where
 ``flow/channels.tcl`` had put every repeater of one channel and region at the

@@ -88,3 +88,20 @@ macros, met1 and met2 are blocked by the SRAMs and met3 and met4 are cut by
 their obstructions and rings, and the tree's trunk and the repeaters of the
 row channel share the channel space. The overflow is left to the detailed
 router.
+
+``doc/images/congestion.png`` shows the overflowed gcells of the stage's first
+route (step 3) over the macros. They gather at the west edge of column 1's
+banks, in two vertical bands across bank (1, odd) between the row channel and
+the south region, at the east edge of that bank where channel 2 meets the row
+channel, and where channel 3 meets it. The west trunk's split sits in channel
+1, beside the first of these spots.
+
+911 of the overflowed gcells have no vertical capacity at all: the router
+took a net straight across a bank whose metal blocks every vertical layer.
+Seven nets make 61 such gcells each, the full height of bank (1, odd). Each
+joins a repair buffer or a channel repeater in the south region (y 580 to
+690 um) to one in the row channel (y 1,116 to 1,143 um), for example
+``wire24959`` at (1634, 690) to ``wire24958`` at (1367, 1116), where the only
+legal way runs up channel 1 or 2. So the overflow is made mostly by nets that
+the repair put on both sides of a bank, and the detailed router has to take
+them round it.

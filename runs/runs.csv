@@ -6,3 +6,7 @@ groute-2,2026-12-22,739e114,trial global route of place-2,-1.67,-80.36,0.17,602,
 groute-3-stacked,2026-12-22,uncommitted,trial global route of place-2 re-repaired in a scratch folder,-2.97,-192.77,0.17,670,,6624661,49088
 groute-3-spread,2026-12-22,uncommitted,as groute-3-stacked with the repeaters spread over the junctions,-0.14,-0.31,0.17,724,,6624661,49169
 place-3,2026-12-22,e6d6794,detailed placement with spread repeaters (CI run in a clean checkout),1.09,0.00,,,,6624661,
+cts-1,2026-12-23,ae4b35d,clock tree from the stock builder and repair,0.60,0.00,0.05,,,6624661,
+cts-2,2026-12-23,22dea64,clock tree with the planned trunk and repair,0.94,0.00,0.05,,,6624661,
+groute-4-rerouted,2026-12-23,22dea64,global route repaired on the first route and routed again,0.17,0.00,0.02,1000,,6624661,
+groute-4,2026-12-23,a41754e,global route with repair in an incremental route and antenna diodes (first route's overflow),0.14,0.00,0.05,1060,,6624661,

@@ -42,22 +42,38 @@ It runs, in order: the cyclic Gray pointer test at every FIFO depth from 6 to
 12; the workload and turnaround runs at depths 6, 8 and 12; `signoff run
 signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants`; the
 flow from ORFS synthesis through detailed placement (`make place`, about 25
-minutes on 8 threads); the floorplan target check and its two failing cases; the flow check
-(unconstrained endpoints, macro legality, supply pins, power grid) and its
-failing case;
-the four-state check in Icarus on the synthesized netlist and its failing case;
-and `signoff run --early` on the placed database. CI fails if any of them fails.
+minutes on 8 threads); the floorplan target check and its three failing cases;
+the flow check (unconstrained endpoints, macro legality, supply pins, power
+grid, no AXI input-to-output path) and its two failing cases; the four-state
+check in Icarus on the synthesized netlist and its failing case; the scan
+shift simulation through all 16 chains on the placed netlist and its failing
+case; and `signoff run --early` on the placed database. CI fails if any of them
+fails.
 
-Other targets: `make bench` (every bench run), `make groute` (a trial global
-route of the placed database, with overflow by channel), `make unit-cells`
-(cells per unit), `make fifo-loop` (the FIFO loop model). There is no `make
-signoff` yet, because the flow stops before the clock tree.
+The whole build and sign-off, from a clean checkout:
+
+    make signoff
+
+It runs the flow to GDS (`make final`: clock trees, global route, detailed
+route, filler cells and `flow/gds.sh`, about two hours on 8 threads), then our
+own checks on the final database (floorplan and routing layers, scan shift
+simulation, skew and insertion delay at ss, tt and ff, four-state check), then
+the whole `signoff run`. It fails if any of them fails; the open items are in
+`signoff/pending`.
+
+Other targets: `make bench` (every bench run), `make cts`, `make groute` and
+`make route` (the flow to each stage), `make check-clock-tree TREE_DB=...` and
+`make scan-shift SCAN_DB=...` (our checks on any database with a tree or
+chains), `make unit-cells` (cells per unit), `make fifo-loop` (the FIFO loop
+model). Every target takes `THREADS` (8 by default); the flow's stage keys
+include it, so a run at another count rebuilds every stage.
 
 ## Tools
 
 The `signoff` command (version 1.6d) is the sign-off and must be on PATH. The
-flow needs OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis), OpenROAD, Yosys
-with `read_slang`, Verilator 5, Icarus Verilog, and the sky130A kit in
+flow needs OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis and its KLayout
+technology generator), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout's Python module (`$PYTHON_EXE`), and the sky130A kit in
 `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 
 ## Layout of the repository
@@ -68,7 +84,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, and the sky130A kit in
 | `model/` | reference model used by the bench |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by mode |
-| `flow/` | synthesis settings and the Tcl stages from floorplan to placement |
+| `flow/` | synthesis settings, the Tcl stages from floorplan to detailed route, GDS streaming |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
