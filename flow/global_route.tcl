@@ -7,6 +7,10 @@ set_dont_use $dont_use
 
 # layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# With the settings' met1 0.45 and met3 0.1, the row channel over columns 1 and 2 was a few percent
+# short of horizontal tracks, and the router took nets straight across bank (1, odd), where every
+# vertical layer is blocked. With less taken from met1 and met3 the first route has no overflow.
+set layer_adjustments {met1 0.35 met2 0.35 met3 0.0}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -20,9 +24,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # The route keeps any overflow left after its iterations, so that the report shows where it is.
-# Fifty iterations took 40 minutes a round on the tree's database and did not clear the overflow.
+# The router writes no report when nothing overflows, so an old one is removed first.
 set congestion_report build/flow/reports/congestion.rpt
-global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $congestion_report
+file delete -force $congestion_report
+global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 puts "before repair"
@@ -74,6 +79,10 @@ set overflow [dict create]
 set cells [dict create]
 set total_overflow 0
 set amount 0
+# An empty file stands for the report that the router leaves out when nothing overflows.
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
 set report [open $congestion_report]
 while {[gets $report line] >= 0} {
   regexp {overflow: *(\d+)} $line -> amount

@@ -21,3 +21,5 @@ the runs that decided something.
   estimated wires.
 * ``groute-4.rst``: the first global route in the flow after the tree, the
   repair inside it, and the nets that cross the banks.
+* ``groute-5.rst``: the row channel's shortfall of horizontal tracks, and the
+  first global route with no overflow.
