@@ -69,6 +69,12 @@ check-flow: build/flow/detail_place.odb
 signoff: final
 	@status=0; \
 	CHECK_DB=build/flow/final.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl || status=1; \
+	mkdir -p build/cases; \
+	CASE_DB=build/cases/routing_li1_wire.odb openroad -no_init -threads $(THREADS) -exit tests/cases/routing_li1_wire.tcl \
+	  > build/cases/routing_li1_wire.log 2>&1 || status=1; \
+	if CHECK_DB=build/cases/routing_li1_wire.odb openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	  >> build/cases/routing_li1_wire.log 2>&1; then echo "routing_li1_wire: check passed a wire on li1"; status=1; fi; \
+	grep "^FAIL  routing_layers" build/cases/routing_li1_wire.log || status=1; \
 	$(MAKE) THREADS=$(THREADS) scan-shift || status=1; \
 	$(MAKE) THREADS=$(THREADS) check-clock-tree || status=1; \
 	$(MAKE) THREADS=$(THREADS) four-state || status=1; \

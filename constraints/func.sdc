@@ -20,6 +20,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode is held low for the same reason.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan outputs
+# scan ports
 # The last flop of each chain also drives scan_out, which is observed only in shift mode.
 set_false_path -to [get_ports scan_out*]
+# scan_in reaches only the scan input of its chain's first flop, which scan_en = 0 deselects. The
+# sign-off equivalence check proves the final netlist equal to the RTL, which has no scan_in path,
+# with scan_en and test_mode at 0. Its 20 ns budget belongs to the shift clocks.
+set_false_path -from [get_ports scan_in*]

@@ -38,6 +38,7 @@ KEY_detail_place := flow/detail_place.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_cts := flow/cts.tcl flow/clock_trunk.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_global_route := flow/global_route.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_route := flow/detail_route.tcl $(STAGE_SETTINGS)
+KEY_final := flow/final.tcl
 KEY_gds := flow/gds.sh flow/gds.py
 
 $(FLOW)/keys/%.key: FORCE
@@ -81,9 +82,7 @@ $(eval $(call stage,cts,$(FLOW)/detail_place.odb))
 $(eval $(call stage,global_route,$(FLOW)/cts.odb))
 $(eval $(call stage,detail_route,$(FLOW)/global_route.odb))
 
-# final database
-$(FLOW)/final.odb: $(FLOW)/detail_route.odb
-	cp $< $@
+$(eval $(call stage,final,$(FLOW)/detail_route.odb))
 
 # GDS
 $(FLOW)/final.gds: $(FLOW)/keys/gds.key $(FLOW)/final.odb

@@ -1,7 +1,7 @@
 cts-2: the planned core trunk
 =============================
 
-cts-1 missed the core and configuration targets (``cts-1.rst``). We traced
+cts-1 missed the core and configuration targets (run record cts-1). We traced
 every buffer level of its core tree at the slow corner:
 
 * The tree builder rooted the register tree at the centre of its sinks,

@@ -26,6 +26,6 @@ Overflow fell from 17,916 to 602. What is left sits over the macros (wires
 that still cross a bank), in the row channel and in the channel between
 columns 0 and 1. Whether every macro side pin was reached has not been checked
 gcell by gcell. Setup still loses
-2.7 ns between placement and the route. ``groute-3.rst`` reads the worst
+2.7 ns between placement and the route. Run record groute-3 reads the worst
 paths and the congestion picture, and finds the repeaters stacked at each
 channel junction.

@@ -47,4 +47,4 @@ reset pins) have 4.6 ns to spare.
 The design has 49,088 placed cells without taps (52,364 taps, ten macros),
 15,368 of them buffers and inverters. The early sign-off run on this
 database passes lock, exceptions, constrained, sdc and placement. Slack
-after the route is in ``groute-2.rst``.
+after the route is in run record groute-2.

@@ -10,4 +10,4 @@ cts-1,2026-12-23,ae4b35d,clock tree from the stock builder and repair,0.60,0.00,
 cts-2,2026-12-23,22dea64,clock tree with the planned trunk and repair,0.94,0.00,0.05,,,6624661,
 groute-4-rerouted,2026-12-23,22dea64,global route repaired on the first route and routed again,0.17,0.00,0.02,1000,,6624661,
 groute-4,2026-12-23,a41754e,global route with repair in an incremental route and antenna diodes (first route's overflow),0.14,0.00,0.05,1060,,6624661,
-groute-5,2026-12-23,uncommitted at the run (committed next with the report fix),global route with met1 0.35 and met3 0.0 and 20 iterations,0.00,0.00,0.06,0,,6624661,
+groute-5,2026-12-23,cccc29d,global route with met1 0.35 and met3 0.0 and 20 iterations,0.00,0.00,0.06,0,,6624661,

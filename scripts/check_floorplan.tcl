@@ -405,16 +405,32 @@ check routing_layers {
   set routed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    # The global route's guides count only on a net without wires, since they reach li1 for pin access.
     set layers {}
-    foreach guide [$net getGuides] {
-      lappend layers [$guide getLayer]
+    if {[$net getWire] eq "NULL"} {
+      foreach guide [$net getGuides] {
+        lappend layers [$guide getLayer]
+      }
     }
+    # A path that starts at a cell pin starts on li1 and leaves it at once through a via, so only
+    # a segment between two points, or a patch, counts as wire on its layer.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set decoder [odb::new_dbWireDecoder]
       $decoder begin $wire
-      while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
-        lappend layers [$decoder getLayer]
+      set points 0
+      while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+          set points 0
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+          if {[incr points] > 1} {
+            lappend layers [$decoder getLayer]
+          }
+        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+          set points 1
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+          lappend layers [$decoder getLayer]
+        }
       }
       odb::delete_dbWireDecoder $decoder
     }

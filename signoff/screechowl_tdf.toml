@@ -3,6 +3,8 @@ include = "signoff/screechowl_tdf.limits.toml"
 design = "design.json"
 # A flat 55,000-cell layout of 6.7 mm2: every tool gets three times its usual time-out.
 patience = 3
+# clk_cfg is clk_core divided by two in the chip's clock unit, rising with it, and the SDC times the two together.
+related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/flow/synth.v"
@@ -124,6 +126,17 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv", "tb/models/sram_1rw1r
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM Liberty asks 0.04 ns on address and mask pins, which no kit cell drives; the SDC's 0.75 ns limit holds them"
+
+# ports that the AXI4-Lite interface carries but the design does not need
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word is not decoded"
 
 # scan
 [[inserted]]
