@@ -23,3 +23,7 @@ the runs that decided something.
   repair inside it, and the nets that cross the banks.
 * ``groute-5.rst``: the row channel's shortfall of horizontal tracks, and the
   first global route with no overflow.
+* ``route-1.rst``: the first detailed route, GDS and our own checks on the
+  final database.
+* ``signoff-1.rst``: the first whole sign-off run and what it changed in the
+  configuration.

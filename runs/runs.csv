@@ -11,3 +11,5 @@ cts-2,2026-12-23,22dea64,clock tree with the planned trunk and repair,0.94,0.00,
 groute-4-rerouted,2026-12-23,22dea64,global route repaired on the first route and routed again,0.17,0.00,0.02,1000,,6624661,
 groute-4,2026-12-23,a41754e,global route with repair in an incremental route and antenna diodes (first route's overflow),0.14,0.00,0.05,1060,,6624661,
 groute-5,2026-12-23,cccc29d,global route with met1 0.35 and met3 0.0 and 20 iterations,0.00,0.00,0.06,0,,6624661,
+route-1,2026-12-23,cccc29d,detailed route of groute-5 (7 router violations),,,,0,7,6624661,
+signoff-1,2026-12-23,78ad7f3,whole sign-off run on route-1 (extracted; setup at ss),-0.547,-2.133,0.011,,1,6624661,

@@ -9,28 +9,37 @@ ten SRAM macros, to be signed off at 79.488 MHz.
 
 The design is **not signed off**. See "State" below.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed design: eight tone banks in four columns along the
-north edge, the RMC buffer and the probe store in the south-west corner, and
-each port's logic south of its column.
+The picture shows the routed design (run record route-1): eight tone banks in
+four columns along the north edge, the RMC buffer and the probe store in the
+south-west corner, and each port's logic south of its column. The core clock
+trunk drops down the channel between columns 1 and 2.
 
 ## Targets
 
-Figures come from the runs named, at the commit given. Placement figures use
-ideal clocks and estimated wires; nothing has been routed or extracted yet.
+Figures come from the runs named. The layout figures come from the whole
+sign-off run on the routed database (run record signoff-1), whose flow is
+commit cccc29d with ``flow/final.tcl`` from 78ad7f3; placement figures use
+ideal clocks and estimated wires.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Tones per symbol, each direction | 8,192 | 8,192 down, 8,192 up | bench `test=workload`, 7d0685f |
+| Tones per symbol, each direction | 8,192 | 8,192 down, 8,192 up | bench `test=workload`, sign-off run signoff-1 |
 | Throughput at FIFO depths 6, 8, 12 | no loss | 8,192 at each depth | `tests/depth/run.sh`, 7d0685f |
-| Core clock setup at ss, 5% OCV | 12.58 ns, WNS >= 0 | WNS +1.07 ns, TNS 0 (placement) | `make place`, 739e114 |
-| Hold at ss and ff | >= 0 | +0.17 ns (placement, ideal clocks) | `make place`, 739e114 |
-| Cells | 37,000 planned | 38,992 synthesized, 49,088 placed (taps left out) | `make place`, 739e114 |
+| Core clock setup at ss, 5% OCV, extracted | 12.58 ns, WNS >= 0 | WNS -0.547 ns, 10 endpoints, TNS -2.13 ns | signoff-1, 78ad7f3 |
+| Hold at every corner, extracted | >= 0 | +0.011 ns | signoff-1, 78ad7f3 |
+| Cells | 37,000 planned | 38,982 synthesized | signoff-1, 78ad7f3 |
 | FIFO depth | 6 to 12, nearest the planned size | 6 | `scripts/unit_cells.sh`, 4f7399a |
-| Outline | 2:1 from 46% starting utilization | 3,672 x 1,836 um, 45.9% starting, 49.3% placed | `make check-floorplan`, 739e114 |
-| Global route | no overflow | 602 overflow, WNS -1.67 ns, TNS -80.4 ns | `make groute` (runs/groute-2), 739e114 |
-| Skew, insertion delay, recovery and removal, static IR drop, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
+| Outline | 2:1 from 46% starting utilization | 3,672 x 1,836 um (6,741,792 um2), 45.9% starting | `check_floorplan.tcl` on the final database, 78ad7f3 |
+| Global route | no overflow | 0 at the first route, 4 gcells after repair | run record groute-5, cccc29d |
+| Core and configuration skew at ss / tt / ff | 0.6 ns | 0.824 / 0.510 / 0.368 ns (routed) | `scripts/check_clock_tree.sh`, run record route-1 |
+| Core insertion delay at ss | 3.5 ns | 3.608 ns (routed) | run record route-1 |
+| Port skew and insertion delay at ss | 0.5 ns, 3.0 ns | 0.151 ns, 1.822 ns (routed) | run record route-1 |
+| Static IR drop per rail, 5 mW per SRAM | 3% | passes (sign-off `ir`) | signoff-1, 78ad7f3 |
+| Power, workload at 79.488 MHz | | 165.6 mW | signoff-1, 78ad7f3 |
+| DRC, LVS, routing | clean | DRC 1 marker (m4.2), LVS 1 short, router 6 violations | signoff-1, 78ad7f3 |
+| Antenna | clean | 229 nets | signoff-1, 78ad7f3 |
 
 ## Running
 
@@ -93,26 +102,44 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`), and the sky130A kit in
 
 ## State
 
-The design is not signed off. Closed: the specification and review table, the
-RTL at full size, the bench (twelve runs, all passing, with coverage and
-mutants passing their bars), constraints by mode, and the flow through
-detailed placement with timing met at the slow corner. Open:
+The design is **not signed off**: the whole sign-off run ends SIGNOFF OPEN at
+best, with every miss in `signoff/pending`. The flow runs from RTL to GDS, and
+the whole run passes bench, gate-level simulation, equivalence, RTL rules,
+coverage, mutants, placement, macros, power grid, power, IR drop, clocks,
+parasitics, corners, SDC, constraints and exceptions, structure and crossings.
 
-- Clock trees, routing, fill and GDS, so every layout, timing, power, drop and
-  deck check of the whole sign-off run is still to come, and `signoff/pending`
-  is not written yet.
-- The trial global route still overflows (602, down from 17,916 before the
-  channel repeaters), over the banks, in the row channel and in the channel
-  between columns 0 and 1, and setup slack there is -1.67 ns. Both must be
-  closed before the clock tree and detailed routing (`runs/`).
-- The placed cell count is 49,088 against the planned 37,000, with FIFO depth
-  at its lower limit. The specification gives the breakdown per unit.
-- Two mutants of the last draw survive: the round-robin start of the RMC
-  buffer's read arbiter without a reset (no output shows the order), and the
-  end-of-read comparison of port 0's lane one pair early, which shows only as
-  `FLAGS.rmc_abort` when the last pairs arrive within a few cycles of the end
-  of the read. The specification does not yet say whether such a symbol ended
-  early.
-- The crossings, equivalence and gate-level checks need the final netlist and
-  have not run. The scan shift simulation and the skew and insertion delay
-  script are not written yet.
+**RTL freeze.** The RTL is frozen at its last change, 4c88ce0. A later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit. The outline is 3,672 x 1,836 um (die area 6,741,792 um2), a 2:1
+rectangle from 45.9% starting utilization of the synthesized netlist with the
+macros.
+
+Open, each with its figure:
+
+- Setup at ss misses by 0.547 ns on 10 endpoints, all from
+  `u_beat_in.pin_valid_q` to the upstream lanes' `difference_q` of ports 0 and
+  3 (TNS -2.13 ns). A copy of that register for each lane, or a timing ECO on
+  the routed database, is the next step.
+- 315 pins at ss and 11 at tt exceed the 0.75 ns slew limit, all on nets that
+  carry antenna diodes. The antenna repair adds about 7,200 diodes and 1,800
+  jumpers at the global route, and 229 nets still break the antenna rule after
+  detailed routing.
+- The detailed route stops after 12 iterations with 7 violations: a met2 short
+  between four nets where channel 1 meets the row channel (routing and LVS) and
+  one met4 spacing (DRC `m4.2`).
+- The routed core tree misses its ss targets: 0.824 ns of core and
+  configuration skew against 0.6, and 3.608 ns of insertion against 3.5. It
+  meets them at tt and ff, and the port trees meet theirs everywhere. These are
+  our own targets (`scripts/check_clock_tree.sh`); the sign-off `clocks` check
+  passes.
+- The placed cell count is about 50,000 against the planned 37,000, with the
+  FIFO depth at its lower limit. The specification gives the breakdown per
+  unit.
+- Three mutants of the last draw survive: the round-robin start of the RMC
+  buffer's read arbiter without a reset (no output shows the order); the
+  end-of-read comparison of port 0's lane one pair early, which shows only
+  as `FLAGS.rmc_abort` when the last pairs arrive within a few cycles of the
+  end of the read (the specification does not yet say whether such a symbol
+  ended early); and an inverted overrun term in port 3's upstream feed
+  (`pending_live`), which no run yet exposes and which needs a better test.
+- Metal fill is not drawn, and the density rules are not checked.
