@@ -69,4 +69,20 @@ Figures of the run: 38,982 synthesized cells, cell area 601,671 um2 on a core
 of 6,624,661 um2, 4.53 m of signal wire, 165.6 mW at the workload, hold
 +0.011 ns, 50,779 timed endpoints.
 
+Second run
+----------
+
+The whole run again, with those configuration changes and ``signoff/pending``
+(commit 78ad7f3), took 27 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN screechowl_tdf (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every failure is one of the pending rows above, and ``runs/signoff.csv`` holds
+its figures (setup slack -0.547 ns). Three mutants survive the draw, which
+still passes its bar: 13 and 17 as before, and 26, an inverted overrun term in
+port 3's upstream feed (``pending_live``), which needs a better test.
+
 The own checks on the same database are in run record route-1.
