@@ -63,6 +63,10 @@ check-flow: build/flow/detail_place.odb
 	  scripts/check_flow.tcl >> build/cases/flow_axi_feedthrough.log 2>&1; then \
 	  echo "flow_axi_feedthrough: check passed a database with an AXI input-to-output path"; exit 1; fi
 	grep "^FAIL  axi_feedthrough" build/cases/flow_axi_feedthrough.log
+	@if CHECK_MODE=func CHECK_DB=$< CHECK_EXTRA_SDC=tests/cases/flow_unconstrained_wdata.sdc openroad -no_init \
+	  -threads $(THREADS) -exit scripts/check_flow.tcl > build/cases/flow_unconstrained_wdata.log 2>&1; then \
+	  echo "flow_unconstrained_wdata: check passed write data flops left with no path"; exit 1; fi
+	grep "^FAIL  unconstrained_func" build/cases/flow_unconstrained_wdata.log
 
 # Everything from a clean checkout: the flow to GDS, our own checks on the final database, then the
 # whole sign-off run. Every step runs, and the target fails if any of them failed.

@@ -30,9 +30,54 @@ proc check {name body} {
 set mode $::env(CHECK_MODE)
 read_sdc constraints/$mode.sdc
 read_sdc constraints/screechowl_tdf.sdc
-result unconstrained_$mode [check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks] \
-  "endpoints, clocks and loops"
 set block [ord::get_db_block]
+# An extra constraint file, for the failing cases only.
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+  read_sdc $::env(CHECK_EXTRA_SDC)
+}
+result clocks_$mode [check_setup -multiple_clock -no_clock -loops -generated_clocks] "clocks and loops"
+
+# Unconstrained endpoints. The functional mode false-paths the scan inputs, so the scan input pin that
+# each scan_in port drives (through buffers only) is an endpoint with no path. Every other endpoint has
+# a constraint.
+check unconstrained_$mode {
+  set from_scan_in {}
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+          }
+        } else {
+          lappend from_scan_in [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  sta::with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
+  set count 0
+  set ends {}
+  foreach line [split $listing "\n"] {
+    if {$line eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} continue
+    if {![regexp {^  (\S+)$} $line -> pin]} { error "unparsed line: $line" }
+    lappend ends $pin
+  }
+  if {[llength $ends] != $count} { error "[llength $ends] endpoints listed, $count counted" }
+  set others {}
+  foreach pin $ends {
+    if {$mode ne "func" || [lsearch -exact $from_scan_in $pin] < 0} { lappend others $pin }
+  }
+  result unconstrained_$mode [expr {![llength $others]}] \
+    "[llength $ends] unconstrained endpoints, [expr {[llength $ends] - [llength $others]}] driven by scan_in [lrange $others 0 4]"
+}
 
 # AXI input to AXI output
 # Every AXI output is registered, because the two 12.6 ns budgets add up to more than the 25.16 ns period.
