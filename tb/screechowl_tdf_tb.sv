@@ -2359,8 +2359,13 @@ module screechowl_tdf_tb;
     lead_pairs[1] = 256;
     lead_pairs[2] = 256;
     lead_pairs[3] = random_range(96, 256);
+
+    // Ports 0 and 3 lag a block behind vec_us, so their feeds still hold pairs of one symbol when
+    // the next one starts.
     sink_mode[0] = SINK_LAG;
+    sink_mode[3] = SINK_LAG;
     measure_gap[0] = 1'b1;
+    measure_gap[3] = 1'b1;
     for (int port = 0; port < PORTS; port++)
       measure_holdoff[port] = 1'b1;
     traffic_setup(13);

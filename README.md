@@ -135,11 +135,29 @@ Open, each with its figure:
 - The placed cell count is about 50,000 against the planned 37,000, with the
   FIFO depth at its lower limit. The specification gives the breakdown per
   unit.
-- Three mutants of the last draw survive: the round-robin start of the RMC
-  buffer's read arbiter without a reset (no output shows the order); the
-  end-of-read comparison of port 0's lane one pair early, which shows only
-  as `FLAGS.rmc_abort` when the last pairs arrive within a few cycles of the
-  end of the read (the specification does not yet say whether such a symbol
-  ended early); and an inverted overrun term in port 3's upstream feed
-  (`pending_live`), which no run yet exposes and which needs a better test.
+- Two mutants of the last draw survive. The first removes the reset of the
+  RMC buffer's read arbiter pointer (`read_first_q`). The pointer decides only
+  which downstream lane gets its RMC word first when two or more lanes ask in
+  the same cycle, and every grant reloads it, so only the first contested
+  grant after a core reset changes order. Each lane still gets its own words
+  in order, and the specification leaves the order between lanes free, so no
+  output that it defines shows the change. Runs from an all-ones start state
+  gave the same `vec_ds`, `ds_ready` and `us_valid` at every core cycle in
+  the core_reset, rmc and clock_restart runs. The second makes port 0's lane
+  end its symbol one pair early (`read_end_q`). It differs from the design
+  only when pair 1,023 reaches the lane in the cycle its read is issued or in
+  the next two, and then only in `FLAGS.rmc_abort`. The specification does not
+  say in which cycle the read of a symbol has finished, whether a symbol that
+  its read ends has ended early, or how long a `pN_ds` transfer takes to reach
+  the bank, so no test can place pair 1,023 on either side of the end of the
+  read. The third survivor of the earlier draw, an inverted overrun term in
+  port 3's upstream feed, is now caught by the turnaround run, in which port
+  3's sink lags a block behind `vec_us` as port 0's does.
+- Bench weaknesses: the turnaround run holds `pN_ds_ready` off for 3 port
+  cycles at most against the specification's 120, and leaves `us_valid` gaps
+  of 1 against 240, so the interlock limits are not reached; overrun is driven
+  on port 0 only; and a port clock whose random phase is under 1 ns ticks
+  before the resets fall, so the port_reset run started from an all-ones state
+  stops at 1 ns on the port engine's skid register assertion. The runs start
+  from zeros and pass.
 - Metal fill is not drawn, and the density rules are not checked.
