@@ -1,18 +1,17 @@
-# Final database, with net names that a Verilog netlist of it can hold
+# Final database
 source flow/settings.tcl
-read_db build/flow/detail_route.odb
+read_db build/flow/eco.odb
 
-# The trunk's buffers and their output nets share names (cfg_center), and Verilog cannot declare a
-# cell and a wire of one name, so such a net takes a suffix. Names change, no wire does.
+# A Verilog netlist cannot declare a cell and a wire of one name, and the ECO stage renamed such nets.
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
   }
 }
-puts "final: $renamed nets renamed"
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share a cell's name: [lrange $clashes 0 4]"
+}
 
 write_db build/flow/final.odb

@@ -38,6 +38,7 @@ KEY_detail_place := flow/detail_place.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_cts := flow/cts.tcl flow/clock_trunk.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_global_route := flow/global_route.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_route := flow/detail_route.tcl $(STAGE_SETTINGS)
+KEY_eco := flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_final := flow/final.tcl
 KEY_gds := flow/gds.sh flow/gds.py
 
@@ -82,7 +83,8 @@ $(eval $(call stage,cts,$(FLOW)/detail_place.odb))
 $(eval $(call stage,global_route,$(FLOW)/cts.odb))
 $(eval $(call stage,detail_route,$(FLOW)/global_route.odb))
 
-$(eval $(call stage,final,$(FLOW)/detail_route.odb))
+$(eval $(call stage,eco,$(FLOW)/detail_route.odb))
+$(eval $(call stage,final,$(FLOW)/eco.odb))
 
 # GDS
 $(FLOW)/final.gds: $(FLOW)/keys/gds.key $(FLOW)/final.odb

@@ -1,0 +1,246 @@
+# Clock balance on extracted parasitics at the slow corner, sourced by eco.tcl
+# The routed core tree missed the specification's 0.6 ns skew and 3.5 ns insertion at ss: the taps'
+# own arrivals were out of line. Late taps are taken out, so that the tree builder's root buffer hangs
+# on the trunk, and early taps get a delay cell ahead of them. The goals keep a margin for the route
+# that follows.
+set insertion_target 3.5
+set skew_target 0.6
+set balance_insertion 3.35
+set balance_skew 0.5
+set tap_pattern {^(core_tap_|core_gates_|cfg_gates_|cfg_root$)}
+set delay_masters {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# The goals are nominal, so the derates are off while the tree is measured.
+unset_timing_derate
+set block [ord::get_db_block]
+
+# register and SRAM clock pins behind a tap, through buffers and clock gates
+proc clock_sinks {inst} {
+  set sinks {}
+  set queue [list [[$inst findITerm X] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match *diode* $master]} continue
+      if {[string match *dlclkp* $master]} {
+        lappend queue [[$load findITerm GCLK] getNet]
+      } elseif {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} $master]} {
+        lappend queue [[$load findITerm X] getNet]
+      } else {
+        lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc window {sinks} {
+  set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Each tap's sinks are found once, so that a tap taken out keeps its group.
+foreach inst [$block getInsts] {
+  if {[regexp $tap_pattern [$inst getName]]} {
+    set sinks_of([$inst getName]) [clock_sinks $inst]
+  }
+}
+
+proc tap_windows {} {
+  global sinks_of
+  set windows [dict create]
+  foreach name [lsort [array names sinks_of]] {
+    if {[llength $sinks_of($name)]} {
+      dict set windows $name [window $sinks_of($name)]
+    }
+  }
+  return $windows
+}
+
+proc report_windows {title windows} {
+  set low Inf
+  set high -Inf
+  foreach name [lsort [dict keys $windows]] {
+    lassign [dict get $windows $name] first last
+    puts [format "clock balance: %-24s %.3f to %.3f ns" $name $first $last]
+    set low [expr {min($low, $first)}]
+    set high [expr {max($high, $last)}]
+  }
+  puts [format "clock balance: %s, insertion %.3f ns, skew %.3f ns" $title $high [expr {$high - $low}]]
+  return [list $low $high]
+}
+
+proc loads_of {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A buffer taken out leaves its loads on its input net.
+proc take_out {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [loads_of $inst]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+# A delay cell ahead of a buffer, the fastest that brings the earliest of its sinks to the floor, or
+# else the one that brings it nearest without moving the latest past the ceiling. None if none helps.
+# A buffer that has one already keeps it, with its cell chosen again.
+proc delay_ahead {name sinks floor ceiling} {
+  global block delay_masters
+  set delay [$block findInst ${name}_delay]
+  set best ""
+  if {$delay ne "NULL"} {
+    set best [[$delay getMaster] getName]
+  }
+  set best_first [lindex [window $sinks] 0]
+  if {$delay eq "NULL"} {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] ${name}_delay]
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_delay_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$delay findITerm X] connect $net
+    [$delay findITerm A] connect $input
+  }
+  foreach master $delay_masters {
+    replace_cell [get_cells ${name}_delay] $master
+    lassign [window $sinks] first last
+    if {$last > $ceiling} continue
+    if {$first > $best_first} {
+      set best $master
+      set best_first $first
+    }
+    if {$first >= $floor} break
+  }
+  if {$best eq ""} {
+    take_out $delay
+    return 0
+  }
+  replace_cell [get_cells ${name}_delay] $best
+  return 1
+}
+
+set windows [tap_windows]
+report_windows before $windows
+set removed 0
+
+# configuration delay stage
+# The configuration tree's root takes one stage more than the core's trunk, and its latest sinks
+# came after the core's.
+set config_latest 0
+dict for {name span} $windows {
+  if {[string match cfg_* $name]} {
+    set config_latest [expr {max($config_latest, [lindex $span 1])}]
+  }
+}
+if {$config_latest > $balance_insertion} {
+  take_out [$block findInst cfg_delay]
+  incr removed
+  set windows [tap_windows]
+  report_windows "configuration delay stage taken out" $windows
+}
+
+# late taps
+# A tap that drives only the tree builder's root buffer can be taken out.
+set candidates [dict create]
+dict for {name span} $windows {
+  if {[lindex $span 1] <= $balance_insertion} continue
+  set inst [$block findInst $name]
+  set loads [loads_of $inst]
+  if {[llength $loads] != 1 || ![string match *clkbuf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    puts "clock balance: $name drives [llength $loads] pins, kept"
+    continue
+  }
+  set root [lindex $loads 0]
+  set root_pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
+  dict set candidates $name [expr {[get_property $root_pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+# Every choice of taps to take out is tried. Taps that stay can be slowed later, so the earliest sink
+# counts only among those taken out. The choice kept leaves the most margin to the specification's
+# targets, the smaller of the two margins.
+set names [dict keys $candidates]
+set best_margin -Inf
+set best_choice {}
+for {set mask 0} {$mask < (1 << [llength $names])} {incr mask} {
+  set chosen {}
+  for {set bit 0} {$bit < [llength $names]} {incr bit} {
+    if {$mask & (1 << $bit)} {
+      lappend chosen [lindex $names $bit]
+    }
+  }
+  set high 0
+  set low Inf
+  dict for {name span} $windows {
+    if {$name in $chosen} {
+      set saved [dict get $candidates $name]
+      set high [expr {max($high, [lindex $span 1] - $saved)}]
+      set low [expr {min($low, [lindex $span 0] - $saved)}]
+    } else {
+      set high [expr {max($high, [lindex $span 1])}]
+    }
+  }
+  set skew [expr {max($balance_skew, $high - $low)}]
+  set margin [expr {min($insertion_target - $high, $skew_target - $skew)}]
+  if {$margin > $best_margin} {
+    set best_margin $margin
+    set best_choice $chosen
+  }
+}
+puts [format "clock balance: taps to take out %s, margin %.3f ns" $best_choice $best_margin]
+foreach name $best_choice {
+  take_out [$block findInst $name]
+  incr removed
+}
+
+# early taps
+# A smaller cell ahead of one tap lightens the net that its neighbours share, and they come earlier,
+# so the taps are gone through again, three times at most.
+set windows [tap_windows]
+lassign [report_windows "$removed stages taken out" $windows] low high
+set floor [expr {$high - $balance_skew}]
+for {set round 1} {$round <= 3} {incr round} {
+  set slowed 0
+  dict for {name span} $windows {
+    if {[lindex $span 0] >= $floor} continue
+    if {[$block findInst $name] eq "NULL"} {
+      puts "clock balance: $name was taken out and starts early"
+      continue
+    }
+    incr slowed [delay_ahead $name $sinks_of($name) $floor $high]
+  }
+  set windows [tap_windows]
+  report_windows "round $round, $slowed taps slowed" $windows
+  if {!$slowed} break
+}
+
+source flow/tree_constraints.tcl
