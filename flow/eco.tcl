@@ -36,6 +36,10 @@ extract $work/renamed.odb
 source flow/timing.tcl
 source flow/tree_constraints.tcl
 set_dont_use $dont_use
+# The placement estimate comes first, so that nets which the repair adds or changes are estimated
+# from their pins. Without it they had no wire at all: a first ECO run put clkbuf_1 repeaters on
+# long nets, which after routing had 2.8 ns of slew and cost 2 ns of setup (run record eco-1).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $work/$corner.spef
 }

@@ -53,7 +53,7 @@ signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants`; the
 flow from ORFS synthesis through detailed placement (`make place`, about 25
 minutes on 8 threads); the floorplan target check and its three failing cases;
 the flow check (unconstrained endpoints, macro legality, supply pins, power
-grid, no AXI input-to-output path) and its two failing cases; the four-state
+grid, no AXI input-to-output path) and its three failing cases; the four-state
 check in Icarus on the synthesized netlist and its failing case; the scan
 shift simulation through all 16 chains on the placed netlist and its failing
 case; and `signoff run --early` on the placed database. CI fails if any of them
@@ -64,7 +64,8 @@ The whole build and sign-off, from a clean checkout:
     make signoff
 
 It runs the flow to GDS (`make final`: clock trees, global route, detailed
-route, filler cells and `flow/gds.sh`, about two hours on 8 threads), then our
+route, the ECO stage, filler cells and `flow/gds.sh`, about three hours on 8
+threads), then our
 own checks on the final database (floorplan and routing layers, scan shift
 simulation, skew and insertion delay at ss, tt and ff, four-state check), then
 the whole `signoff run`. It fails if any of them fails; the open items are in
