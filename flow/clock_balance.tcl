@@ -93,11 +93,57 @@ proc loads_of {inst} {
   return $loads
 }
 
-# A buffer taken out leaves its loads on its input net.
+# A buffer taken out leaves the longer of its two nets: its driver moves onto the output net when that
+# one is longer, and its loads onto the input net otherwise. The merged net loses its extracted
+# parasitics, so until the route it carries the two wires' capacitance as a load.
+proc wire_capacitance {net} {
+  # The report is captured in the global scope.
+  set ::wire_net [$net getName]
+  sta::with_output_to_variable ::wire_report { report_net -digits 4 $::wire_net }
+  if {![regexp {Wire capacitance: ([0-9.e-]+?)(?:-([0-9.e-]+))?\n} $::wire_report -> low high]} {
+    error "no wire capacitance for [$net getName]"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
+proc pin_distance {first second} {
+  lassign [$first getAvgXY] found x0 y0
+  lassign [$second getAvgXY] found x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 proc take_out {inst} {
+  global wire_loads
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
+  set wire [expr {[wire_capacitance $input] + [wire_capacitance $output]}]
   set loads [loads_of $inst]
+  set driver {}
+  set input_loads 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr input_loads
+    }
+  }
+  set input_length 0
+  if {$driver ne ""} {
+    set input_length [pin_distance $driver [$inst findITerm A]]
+  }
+  set output_length 0
+  foreach iterm $loads {
+    set output_length [expr {max($output_length, [pin_distance [$inst findITerm X] $iterm])}]
+  }
+  if {$driver ne "" && $input_loads == 1 && $output_length > $input_length} {
+    $driver disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $input
+    $driver connect $output
+    set_load $wire [get_nets [$output getName]]
+    lappend wire_loads [$output getName]
+    return
+  }
   foreach iterm $loads {
     $iterm disconnect
   }
@@ -106,6 +152,8 @@ proc take_out {inst} {
   foreach iterm $loads {
     $iterm connect $input
   }
+  set_load $wire [get_nets [$input getName]]
+  lappend wire_loads [$input getName]
 }
 
 # A delay cell ahead of a buffer, the fastest that brings the earliest of its sinks to the floor, or
@@ -153,6 +201,7 @@ proc delay_ahead {name sinks floor ceiling} {
 set windows [tap_windows]
 report_windows before $windows
 set removed 0
+set wire_loads {}
 
 # configuration delay stage
 # The configuration tree's root takes one stage more than the core's trunk, and its latest sinks
@@ -243,4 +292,8 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$slowed} break
 }
 
+# The loads stood in for wires until the route, whose extraction gives them.
+foreach name $wire_loads {
+  set_load 0 [get_nets $name]
+}
 source flow/tree_constraints.tcl
