@@ -36,10 +36,6 @@ extract $work/renamed.odb
 source flow/timing.tcl
 source flow/tree_constraints.tcl
 set_dont_use $dont_use
-# The placement estimate comes first, so that nets which the repair adds or changes are estimated
-# from their pins. Without it they had no wire at all: a first ECO run put clkbuf_1 repeaters on
-# long nets, which after routing had 2.8 ns of slew and cost 2 ns of setup (run record eco-1).
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $work/$corner.spef
 }
@@ -61,6 +57,16 @@ foreach inst [$block getInsts] {
 
 # clock balance, then repair
 source flow/clock_balance.tcl
+
+# The repair reads a placement estimate with the extraction over it, so that nets which it adds or
+# changes are estimated from their pins. Without it they had no wire at all: a first ECO run put
+# clkbuf_1 repeaters on long nets, which after routing had 2.8 ns of slew and cost 2 ns of setup (run
+# record eco-1). The estimate goes after the balance, whose changes to the tree it would otherwise
+# find inconsistent (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/$corner.spef
+}
 
 # Nets that the repair adds have no extracted parasitics, so setup keeps a margin for their wires.
 repair_design -slew_margin 20 -cap_margin 20

@@ -27,3 +27,5 @@ the runs that decided something.
   final database.
 * ``signoff-1.rst``: the first whole sign-off run and what it changed in the
   configuration.
+* ``eco-1.rst``: the first ECO on the routed database, why it routes the
+  block again, and the repair that had no wire estimates.
