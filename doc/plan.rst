@@ -627,7 +627,12 @@ enters beside it and follows the core trunk, with one stage more at its root,
 so that it matches the core's insertion delay within the 0.6 ns skew target.
 Each port tree stays in its column's south region (3.0 ns insertion delay,
 0.5 ns skew). The flow builds the trunks by hand and the tree builder builds
-below the taps (run record cts-2).
+below the taps (run record cts-2). On the first route the core and
+configuration trees missed both ss targets (0.824 ns skew, 3.608 ns insertion),
+so the ECO stage balances them on extracted parasitics: it takes out the
+configuration root's extra stage and the taps whose sinks come latest, and
+puts delay cells ahead of the taps whose sinks come earliest (run records
+eco-1 and eco-2).
 
 The grid has met1 rails, met4 stripes and met5 straps; the macros join it
 through met5 straps across their met4 rings, and the block's supply pins are
