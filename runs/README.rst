@@ -29,3 +29,5 @@ the runs that decided something.
   configuration.
 * ``eco-1.rst``: the first ECO on the routed database, why it routes the
   block again, and the repair that had no wire estimates.
+* ``eco-2.rst``: the ECO with wire estimates for the repair, which stopped at
+  the final placement check.

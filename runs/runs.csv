@@ -14,3 +14,4 @@ groute-5,2026-12-23,cccc29d,global route with met1 0.35 and met3 0.0 and 20 iter
 route-1,2026-12-23,cccc29d,detailed route of groute-5 (7 router violations),,,,0,7,6624661,
 signoff-1,2026-12-23,78ad7f3,whole sign-off run on route-1 (extracted; setup at ss),-0.547,-2.133,0.011,,1,6624661,
 eco-1,2026-12-23,f10df1b,ECO on route-1: clock balance and repair on extracted parasitics then a new route (repair without wire estimates),-2.03,-66.89,0.06,,0,6624661,
+eco-2,2026-12-23,7b20a02,ECO on route-1 with wire estimates for the repair (stopped at the final placement check; not measured),,,,,1,6624661,

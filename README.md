@@ -117,6 +117,15 @@ macros.
 
 Open, each with its figure:
 
+- The ECO stage (`flow/eco.tcl`, run records eco-1 and eco-2) balances the
+  clock trees and repairs timing and slew on the routed database's extracted
+  parasitics, then routes the block again. eco-1 routed clean with no antenna
+  violations and brought the core tree within its ss targets, but its repair
+  had no wire estimates and setup fell to -2.03 ns. eco-2 stopped at the final
+  placement check before writing its database. Until an ECO run completes,
+  every figure below comes from route-1 and `make signoff` stops at the ECO
+  stage if it fails again.
+
 - Setup at ss misses by 0.547 ns on 10 endpoints, all from
   `u_beat_in.pin_valid_q` to the upstream lanes' `difference_q` of ports 0 and
   3 (TNS -2.13 ns). A copy of that register for each lane, or a timing ECO on
