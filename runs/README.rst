@@ -31,3 +31,5 @@ the runs that decided something.
   block again, and the repair that had no wire estimates.
 * ``eco-2.rst``: the ECO with wire estimates for the repair, which stopped at
   the final placement check.
+* ``eco-3.rst``: the first complete ECO, which meets timing and the clock
+  targets, and the whole sign-off run on it.

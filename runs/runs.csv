@@ -15,3 +15,5 @@ route-1,2026-12-23,cccc29d,detailed route of groute-5 (7 router violations),,,,0
 signoff-1,2026-12-23,78ad7f3,whole sign-off run on route-1 (extracted; setup at ss),-0.547,-2.133,0.011,,1,6624661,
 eco-1,2026-12-23,f10df1b,ECO on route-1: clock balance and repair on extracted parasitics then a new route (repair without wire estimates),-2.03,-66.89,0.06,,0,6624661,
 eco-2,2026-12-23,7b20a02,ECO on route-1 with wire estimates for the repair (stopped at the final placement check; not measured),,,,,1,6624661,
+eco-3,2026-12-23,2f74344,ECO on route-1: clock balance and repair on extracted parasitics then a new route with antenna rounds,0.22,0.00,0.04,,1,6624661,
+signoff-2,2026-12-23,2f74344,whole sign-off run on eco-3 (extracted; setup at ss and hold at ff),0.167,0.000,0.062,,,6624661,

@@ -11,35 +11,35 @@ The design is **not signed off**. See "State" below.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design (run record route-1): eight tone banks in
+The picture shows the routed design after the ECO stage (run record eco-3): eight tone banks in
 four columns along the north edge, the RMC buffer and the probe store in the
 south-west corner, and each port's logic south of its column. The core clock
 trunk drops down the channel between columns 1 and 2.
 
 ## Targets
 
-Figures come from the runs named. The layout figures come from the whole
-sign-off run on the routed database (run record signoff-1), whose flow is
-commit cccc29d with ``flow/final.tcl`` from 78ad7f3; placement figures use
-ideal clocks and estimated wires.
+Figures come from the runs named. The layout figures come from the second
+whole sign-off run (signoff-2, at commit 2f74344), on the database of the ECO
+stage's first complete run (run record eco-3); placement figures use ideal
+clocks and estimated wires.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Tones per symbol, each direction | 8,192 | 8,192 down, 8,192 up | bench `test=workload`, sign-off run signoff-1 |
 | Throughput at FIFO depths 6, 8, 12 | no loss | 8,192 at each depth | `tests/depth/run.sh`, 7d0685f |
-| Core clock setup at ss, 5% OCV, extracted | 12.58 ns, WNS >= 0 | WNS -0.547 ns, 10 endpoints, TNS -2.13 ns | signoff-1, 78ad7f3 |
-| Hold at every corner, extracted | >= 0 | +0.011 ns | signoff-1, 78ad7f3 |
+| Core clock setup at ss, 5% OCV, extracted | 12.58 ns, WNS >= 0 | WNS +0.167 ns | signoff-2, 2f74344 |
+| Hold at every corner, extracted | >= 0 | +0.062 ns (ff) | signoff-2, 2f74344 |
 | Cells | 37,000 planned | 38,982 synthesized | signoff-1, 78ad7f3 |
 | FIFO depth | 6 to 12, nearest the planned size | 6 | `scripts/unit_cells.sh`, 4f7399a |
 | Outline | 2:1 from 46% starting utilization | 3,672 x 1,836 um (6,741,792 um2), 45.9% starting | `check_floorplan.tcl` on the final database, 78ad7f3 |
 | Global route | no overflow | 0 at the first route, 4 gcells after repair | run record groute-5, cccc29d |
-| Core and configuration skew at ss / tt / ff | 0.6 ns | 0.824 / 0.510 / 0.368 ns (routed) | `scripts/check_clock_tree.sh`, run record route-1 |
-| Core insertion delay at ss | 3.5 ns | 3.608 ns (routed) | run record route-1 |
+| Core and configuration skew at ss / tt / ff | 0.6 ns | 0.496 / 0.303 / 0.225 ns (routed) | `scripts/check_clock_tree.sh`, run record eco-3 |
+| Core and configuration insertion delay at ss | 3.5 ns | 3.351 / 3.317 ns (routed) | run record eco-3 |
 | Port skew and insertion delay at ss | 0.5 ns, 3.0 ns | 0.151 ns, 1.822 ns (routed) | run record route-1 |
 | Static IR drop per rail, 5 mW per SRAM | 3% | passes (sign-off `ir`) | signoff-1, 78ad7f3 |
 | Power, workload at 79.488 MHz | | 165.6 mW | signoff-1, 78ad7f3 |
-| DRC, LVS, routing | clean | DRC 1 marker (m4.2), LVS 1 short, router 6 violations | signoff-1, 78ad7f3 |
-| Antenna | clean | 229 nets | signoff-1, 78ad7f3 |
+| DRC, LVS, routing | clean | LVS and routing clean, DRC see State | signoff-2, 2f74344 |
+| Antenna | clean | 2 nets | signoff-2, 2f74344 |
 
 ## Running
 
@@ -117,31 +117,19 @@ macros.
 
 Open, each with its figure:
 
-- The ECO stage (`flow/eco.tcl`, run records eco-1 and eco-2) balances the
-  clock trees and repairs timing and slew on the routed database's extracted
-  parasitics, then routes the block again. eco-1 routed clean with no antenna
-  violations and brought the core tree within its ss targets, but its repair
-  had no wire estimates and setup fell to -2.03 ns. eco-2 stopped at the final
-  placement check before writing its database. Until an ECO run completes,
-  every figure below comes from route-1 and `make signoff` stops at the ECO
-  stage if it fails again.
-
-- Setup at ss misses by 0.547 ns on 10 endpoints, all from
-  `u_beat_in.pin_valid_q` to the upstream lanes' `difference_q` of ports 0 and
-  3 (TNS -2.13 ns). A copy of that register for each lane, or a timing ECO on
-  the routed database, is the next step.
-- 315 pins at ss and 11 at tt exceed the 0.75 ns slew limit, all on nets that
-  carry antenna diodes. The antenna repair adds about 7,200 diodes and 1,800
-  jumpers at the global route, and 229 nets still break the antenna rule after
-  detailed routing.
-- The detailed route stops after 12 iterations with 7 violations: a met2 short
-  between four nets where channel 1 meets the row channel (routing and LVS) and
-  one met4 spacing (DRC `m4.2`).
-- The routed core tree misses its ss targets: 0.824 ns of core and
-  configuration skew against 0.6, and 3.608 ns of insertion against 3.5. It
-  meets them at tt and ff, and the port trees meet theirs everywhere. These are
-  our own targets (`scripts/check_clock_tree.sh`); the sign-off `clocks` check
-  passes.
+- The ECO stage (`flow/eco.tcl`, run records eco-1 to eco-3) balances the
+  clock trees and repairs slew, setup and hold on the routed database's
+  extracted parasitics, then routes the block again with antenna repair. Its
+  first complete run (eco-3) meets setup (+0.167 ns at ss) and hold
+  (+0.062 ns at ff), routes with LVS and the router's checks clean, and
+  brings the core and configuration trees within their targets at every
+  corner.
+- Slew: 201 pins over the 0.75 ns limit at ss (worst 2.02 ns), 30 at tt and 24
+  at ff, and one capacitance miss (428 fF against 353). They sit on nets that
+  the ECO's new route rebuilt after its repair, many with antenna diodes; no
+  repair follows that route yet.
+- Two nets break the antenna rule after three rounds of diodes: one into an
+  SRAM address pin on met4 (ratio 6,857 against 6,608) and one on met5.
 - The placed cell count is about 50,000 against the planned 37,000, with the
   FIFO depth at its lower limit. The specification gives the breakdown per
   unit.
