@@ -35,3 +35,57 @@ Against route-1 (setup -0.54 ns on the same extraction, 7 router
 violations, 229 antenna nets) the timing is met and the antenna rule is
 broken on two nets. The slew misses come from the diodes and wires that the
 new route added after the repair, which no repair followed.
+
+Sign-off
+--------
+
+The whole sign-off run on eco-3 (signoff-2, ``signoff run`` with 6 jobs, DRC
+1,369 s) passes 23 checks, among them slack (setup +0.167 ns at ss, hold
++0.062 ns at ff, in both modes), routing, LVS, DRC and clocks. It failed only
+on pending rows that no longer had a miss, on the recorded figures of the run
+before, and on two real misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - electrical
+     - slew over 0.75 ns on 201 pins at ss (worst 2.019 ns, ``place20355/A``
+       and ``ANTENNA_171/DIODE``), 30 at tt, 24 at ff; ``place20356/X`` at
+       428 fF against 353.4
+   * - antenna
+     - ``net22769`` on met4 into ``g_port[2].u_bank_even`` ``addr1[2]``
+       (ratio 6,856.8 against 6,607.9) and ``channel_net_261`` on met5 at
+       ``place22154/A`` (4,424.2 against 4,347.4)
+
+The stale rows went from ``signoff/pending`` and the run was repeated with
+``--record`` so that ``runs/signoff.csv`` holds its figures. Power is
+165.9 mW and the wire 4.54 m.
+
+Our clock check (``scripts/check_clock_tree.sh`` on the final database)
+passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Core latency
+     - Configuration latency
+     - Core and configuration skew
+   * - ss
+     - 2.855 to 3.351 ns
+     - 2.908 to 3.317 ns
+     - 0.496 ns
+   * - tt
+     - up to 1.976 ns
+     - up to 1.935 ns
+     - 0.303 ns
+   * - ff
+     - up to 1.367 ns
+     - up to 1.332 ns
+     - 0.225 ns
+
+The slew misses are the next step: the new route's diodes and rebuilt wires
+need a repair of their own after the route, inside the same session, where
+incremental routing works.

@@ -35,11 +35,12 @@ clocks and estimated wires.
 | Global route | no overflow | 0 at the first route, 4 gcells after repair | run record groute-5, cccc29d |
 | Core and configuration skew at ss / tt / ff | 0.6 ns | 0.496 / 0.303 / 0.225 ns (routed) | `scripts/check_clock_tree.sh`, run record eco-3 |
 | Core and configuration insertion delay at ss | 3.5 ns | 3.351 / 3.317 ns (routed) | run record eco-3 |
-| Port skew and insertion delay at ss | 0.5 ns, 3.0 ns | 0.151 ns, 1.822 ns (routed) | run record route-1 |
-| Static IR drop per rail, 5 mW per SRAM | 3% | passes (sign-off `ir`) | signoff-1, 78ad7f3 |
-| Power, workload at 79.488 MHz | | 165.6 mW | signoff-1, 78ad7f3 |
-| DRC, LVS, routing | clean | LVS and routing clean, DRC see State | signoff-2, 2f74344 |
+| Port skew and insertion delay at ss | 0.5 ns, 3.0 ns | 0.169 ns, 1.831 ns (routed) | run record eco-3 |
+| Static IR drop per rail, 5 mW per SRAM | 3% | passes (sign-off `ir`) | signoff-2, 2f74344 |
+| Power, workload at 79.488 MHz | | 165.9 mW | signoff-2, 2f74344 |
+| DRC, LVS, routing | clean | clean (density not checked) | signoff-2, 2f74344 |
 | Antenna | clean | 2 nets | signoff-2, 2f74344 |
+| Slew at ss / tt / ff | 0.75 ns | 201 / 30 / 24 pins over, worst 2.02 ns | signoff-2, 2f74344 |
 
 ## Running
 
@@ -105,9 +106,11 @@ Verilog, KLayout's Python module (`$PYTHON_EXE`), and the sky130A kit in
 
 The design is **not signed off**: the whole sign-off run ends SIGNOFF OPEN at
 best, with every miss in `signoff/pending`. The flow runs from RTL to GDS, and
-the whole run passes bench, gate-level simulation, equivalence, RTL rules,
-coverage, mutants, placement, macros, power grid, power, IR drop, clocks,
-parasitics, corners, SDC, constraints and exceptions, structure and crossings.
+the whole run on the ECO stage's database (signoff-2) passes bench,
+gate-level simulation, equivalence, RTL rules, coverage, mutants, placement,
+macros, power grid, power, IR drop, clocks, parasitics, corners, SDC,
+constraints and exceptions, structure, crossings, slack, routing, DRC and
+LVS. Electrical (slew and one capacitance) and antenna (two nets) stay open.
 
 **RTL freeze.** The RTL is frozen at its last change, 4c88ce0. A later RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -121,9 +124,10 @@ Open, each with its figure:
   clock trees and repairs slew, setup and hold on the routed database's
   extracted parasitics, then routes the block again with antenna repair. Its
   first complete run (eco-3) meets setup (+0.167 ns at ss) and hold
-  (+0.062 ns at ff), routes with LVS and the router's checks clean, and
-  brings the core and configuration trees within their targets at every
-  corner.
+  (+0.062 ns at ff), passes DRC, LVS and the routing checks, and brings the
+  core and configuration trees within their targets at every corner. `make
+  signoff` has not run as one command from a clean checkout: the stages ran
+  through make, the own checks and the sign-off run by hand.
 - Slew: 201 pins over the 0.75 ns limit at ss (worst 2.02 ns), 30 at tt and 24
   at ff, and one capacitance miss (428 fF against 353). They sit on nets that
   the ECO's new route rebuilt after its repair, many with antenna diodes; no
