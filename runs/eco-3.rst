@@ -60,7 +60,8 @@ before, and on two real misses:
        ``place22154/A`` (4,424.2 against 4,347.4)
 
 The stale rows went from ``signoff/pending`` and the run was repeated with
-``--record`` so that ``runs/signoff.csv`` holds its figures. Power is
+``--record`` (8 jobs), so that ``runs/signoff.csv`` holds its figures. It
+ends SIGNOFF OPEN: 27 checks pass, antenna and electrical are open. Power is
 165.9 mW and the wire 4.54 m.
 
 Our clock check (``scripts/check_clock_tree.sh`` on the final database)

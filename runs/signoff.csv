@@ -1,16 +1,16 @@
 name,figure,value
 screechowl_tdf,bench_tones_per_symbol,8192
 screechowl_tdf,bench_us_tones_per_symbol,8192
-screechowl_tdf,cell_area_um2,601671
+screechowl_tdf,cell_area_um2,605301
 screechowl_tdf,core_area_um2,6.62466e+06
 screechowl_tdf,die_area_um2,6.74179e+06
-screechowl_tdf,excepted_endpoints,6160
+screechowl_tdf,excepted_endpoints,6156
 screechowl_tdf,exceptions,14
-screechowl_tdf,hold_slack_ns,0.010988
+screechowl_tdf,hold_slack_ns,0.061562
 screechowl_tdf,max_delays_ns,12.58
 screechowl_tdf,period_ns,12.58
-screechowl_tdf,power_mw,165.588
-screechowl_tdf,setup_slack_ns,-0.547017
+screechowl_tdf,power_mw,165.875
+screechowl_tdf,setup_slack_ns,0.166531
 screechowl_tdf,synth_cells,38982
-screechowl_tdf,timed_endpoints,50763
-screechowl_tdf,wire_length_um,4.52901e+06
+screechowl_tdf,timed_endpoints,50761
+screechowl_tdf,wire_length_um,4.53641e+06

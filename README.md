@@ -110,7 +110,8 @@ the whole run on the ECO stage's database (signoff-2) passes bench,
 gate-level simulation, equivalence, RTL rules, coverage, mutants, placement,
 macros, power grid, power, IR drop, clocks, parasitics, corners, SDC,
 constraints and exceptions, structure, crossings, slack, routing, DRC and
-LVS. Electrical (slew and one capacitance) and antenna (two nets) stay open.
+LVS; it ends SIGNOFF OPEN with 27 checks passed. Electrical (slew and one
+capacitance) and antenna (two nets) stay open.
 
 **RTL freeze.** The RTL is frozen at its last change, 4c88ce0. A later RTL
 change needs a reason from a report, a review or a failing test, written in
