@@ -101,12 +101,19 @@ signoff: final
 	$(MAKE) THREADS=$(THREADS) cell-breakdown || status=1; \
 	exit $$status
 
-# CI: the pointer code test, the depth sweep, then the lock, the design description, every bench
-# run, coverage and mutants; then the flow through detailed placement, the floorplan targets and
-# their failing cases, the flow checks and their cases, the four-state check, the scan shift
-# simulation on the placed netlist, and the early sign-off run on the placed database.
-ci: gray-code depth
+# CI, in two halves side by side. The simulation half: the pointer code test, the depth sweep, then
+# the lock, the design description, every bench run, coverage and mutants. The flow half: the flow
+# through detailed placement, the floorplan targets and their failing cases, the flow checks and
+# their cases, the four-state check, the scan shift simulation on the placed netlist, and the early
+# sign-off run on the placed database. CI fails if either half fails.
+.PHONY: ci-tests ci-flow
+ci:
+	$(MAKE) -j 2 -Oline THREADS=$(THREADS) ci-tests ci-flow
+ci-tests:
+	$(MAKE) gray-code
+	$(MAKE) depth
 	signoff run signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+ci-flow:
 	$(MAKE) THREADS=$(THREADS) place
 	$(MAKE) THREADS=$(THREADS) check-floorplan check-floorplan-cases check-flow four-state
 	$(MAKE) THREADS=$(THREADS) scan-shift SCAN_DB=build/flow/detail_place.odb
