@@ -38,6 +38,8 @@ the runs that decided something.
   repair left.
 * ``gpl-1.rst``: where global placement spends its time, and the change
   that would cut it.
+* ``gpl-2.rst``: that change in the flow, what its first version broke, and
+  where the stage's time goes now.
 * ``signoff-3.rst``: the whole sign-off runs on eco-4 (signoff-3 and
   signoff-4), the clock-crossing uncertainty before and after, and recovery
   and removal by reset domain.

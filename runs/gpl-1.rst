@@ -62,3 +62,4 @@ The change is not in the flow yet: the whole sign-off run of this commit
 past global route, nor checked by the equivalence check. Placement then sees
 no scan enable, whose tree is built on the finished placement. It is the
 next change to the stage, and with it CI should take about ten minutes.
+Run record gpl-2 has it in the flow.

@@ -60,22 +60,24 @@ The test command, which CI runs:
 
     make ci
 
-It runs, in order: the cyclic Gray pointer test at every FIFO depth from 6 to
-12; the workload and turnaround runs at depths 6, 8 and 12; `signoff run
-signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants`; the
-flow from ORFS synthesis through detailed placement (`make place`, about 25
-minutes on 8 threads); the floorplan target check and its three failing cases;
-the flow check (unconstrained endpoints, macro legality, supply pins, power
-grid, no AXI input-to-output path) and its three failing cases; the four-state
-check in Icarus on the synthesized netlist and its failing case; the scan
-shift simulation through all 16 chains on the placed netlist and its failing
-case; and `signoff run --early` on the placed database. CI fails if any of them
-fails.
+It runs two halves side by side. The simulation half: the cyclic Gray
+pointer test at every FIFO depth from 6 to 12; the workload and turnaround
+runs at depths 6, 8 and 12; `signoff run signoff/screechowl_tdf.toml --only
+lock,design,bench,coverage,mutants` (about 10 minutes together). The flow
+half: the flow from ORFS synthesis through detailed placement (`make place`,
+about 19 minutes on 8 threads); the floorplan target check and its three
+failing cases; the flow check (unconstrained endpoints, macro legality,
+supply pins, power grid, no AXI input-to-output path) and its three failing
+cases; the four-state check in Icarus on the synthesized netlist and its
+failing case; the scan shift simulation through all 16 chains on the placed
+netlist and its failing case; and `signoff run --early` on the placed
+database (about 9 minutes for these checks). CI fails if any of them fails.
 
 CI does not run the flow past detailed placement. The supply connectivity
-check needs legal cell rows, so CI keeps detailed placement (about 70 s
-beyond global placement). Global placement takes most of CI's time; run record
-gpl-1 gives the cause and the change that cuts it.
+check needs legal cell rows, so CI keeps detailed placement (about 100 s
+beyond global placement). Global placement takes 15 minutes of it on 8
+threads; run records gpl-1 and gpl-2 say where the time goes. Everything
+after detailed placement runs in `make signoff` only.
 
 The whole build and sign-off, from a clean checkout:
 
@@ -201,7 +203,8 @@ Open, each with its figure:
   (`BENCH_PLUSARGS=+verilator+rand+reset+1 tb/build.sh`).
 - The ECO stage takes about two hours, most of it in its full route; run
   record eco-4 says why its first route is a full one.
-- Global placement takes 22 to 26 minutes, most of CI's time (run record
-  gpl-1); the change that cuts it to about 8 is not in the flow yet.
+- CI takes about 30 minutes against an aim of 20. Global placement now holds
+  the scan enable aside (run record gpl-2) and takes 15 minutes, most of it
+  in the placer's first timing-driven repair.
 - Metal fill is not drawn, and the density rules are not checked; they are
   left to the chip (integration notes).
