@@ -40,6 +40,10 @@ the runs that decided something.
   that would cut it.
 * ``gpl-2.rst``: that change in the flow, what its first version broke, and
   where the stage's time goes now.
+* ``route-3.rst``: ``make signoff`` from an empty build folder, through
+  detailed route.
+* ``eco-5.rst``: the ECO stage of that run with the long-net repeaters,
+  stopped during its second pass.
 * ``signoff-3.rst``: the whole sign-off runs on eco-4 (signoff-3 and
   signoff-4), the clock-crossing uncertainty before and after, and recovery
   and removal by reset domain.

@@ -21,3 +21,5 @@ eco-4,2026-12-23,43c6307,ECO trial on route-1: SRAM input buffers and three repa
 route-2,2026-12-23,05e7b5f,make signoff from a clean clone through detailed route (detailed route 0 violations; 282 antenna nets left to the ECO),0.40,0.00,0.07,1,0,6624661,
 signoff-3,2026-12-23,848302f,whole sign-off run on eco-4 (extracted; 0.75 ns from clk_cfg into clk_core; design failed on a thirteenth bench run),0.140,0.000,0.061,,0,6624661,51493
 signoff-4,2026-12-23,d0e2c5b,whole sign-off run on eco-4 again (twelve bench runs; SIGNOFF OPEN on electrical only; 29 passed),0.140,0.000,0.061,,0,6624661,51493
+route-3,2026-12-24,50de9b1,make signoff from an empty build folder through detailed route (slack from the global route after its repair; 2 router violations left to the ECO),0.34,0.00,0.03,0,2,6624661,
+eco-5,2026-12-24,50de9b1,ECO stage of make signoff with long-net repeaters; stopped in pass 2 (figures after pass 1 on the stage's own extraction: 14 slew pins),0.327,0.00,0.047,,,6624661,

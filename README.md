@@ -46,7 +46,7 @@ estimates where an SRAM path is the worst one.
 | Outline | 2:1 rectangle from 46% starting utilization | 3,672 x 1,836 um, aspect 2.000, 45.9% starting, 49.5% placed | `check_floorplan.tcl`, eco-4 |
 | Pin edges | vectoring north, ports south, AXI, strobe and resets west | 1,253 pins on their sides | `check_floorplan.tcl`, eco-4 |
 | Layers | signals met1 to met5, grid met4 and met5 | signals met1 to met5; grid met4 and met5 with met1 rails | `check_floorplan.tcl`, eco-4 |
-| Global route | no overflow | 1 gcell before repair | route-2 |
+| Global route | no overflow | 0 before and after repair | route-3 |
 | Static IR drop per rail, 5 mW per SRAM | 3% | passes (sign-off `ir`) | signoff-3 |
 | Power, workload at 79.488 MHz | | 166.3 mW | signoff-3 |
 | DRC, LVS, routing | clean | clean (density not checked) | signoff-3 |
@@ -163,18 +163,26 @@ macros.
 - The repair left eight long nets that its Steiner estimate judged within the
   limit. The stage now cuts such nets with `buf_8` repeaters every 250 um
   and buffers an SRAM output that misses its capacitance limit (commit
-  1c8bf64), and its antenna rounds allow congestion (after DRT-0352 stopped a
-  run). Neither change has run to the end yet.
+  1c8bf64), and its antenna rounds allow congestion (d0e2c5b). In eco-5, the
+  stage's first run with them, the first pass took the slew misses from 141
+  to 14 pins (eco-4: 151 to 38); the run did not reach its end (below).
+- Global placement holds the scan flops' enable pins aside and repairs the
+  scan enable after it (run record gpl-2): 925 s on 8 threads, against
+  1,296 to 1,570 s.
 
 Open, each with its figure:
 
-- `make signoff` from a clean clone: the clean clone at 05e7b5f built every
-  stage through detailed route (route-2: 0 router violations, 1 gcell of
-  global-route overflow before repair). Its ECO stage was restarted twice,
-  once for the long-net repeaters and once after DRT-0352 stopped its first
-  repair pass (pass 0 had 216 slew pins, setup +0.372 ns, hold +0.045 ns).
-  The README's layout figures therefore come from eco-4 on route-1, not from
-  that run.
+- `make signoff` from an empty build folder at 50de9b1 built every stage
+  through detailed route (route-3: no global-route overflow, 2 router
+  violations left to the ECO) and ran its ECO stage into the second repair
+  pass (eco-5: after the first pass, 14 slew pins, 1 capacitance miss,
+  setup +0.327 ns and hold +0.047 ns on the stage's own extraction). The
+  session ended before the stage wrote its database, so no sign-off run has
+  judged this flow's output, and the README's layout figures still come from
+  eco-4 on route-1. On a shared machine the flow ran five hours from global
+  placement and had not left the ECO stage (detailed route 68 minutes, the
+  ECO's full route and first antenna round 102 minutes): with the checks and
+  the sign-off run after it, longer than a session allows.
 - Electrical: 32 slew pins at ss (worst 2.89 ns at `channel_repeater_50/A`),
   19 at tt, 16 at ff; `g_port[2].u_bank_odd` `dout1[0]` at 31.1 fF against
   27.6.
