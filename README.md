@@ -175,17 +175,17 @@ Open, each with its figure:
 - `make signoff` from an empty build folder at 50de9b1 built every stage
   through detailed route (route-3: no global-route overflow, 2 router
   violations left to the ECO) and ran its ECO stage into the second repair
-  pass (eco-5: after the first pass, 14 slew pins, 1 capacitance miss,
-  setup +0.327 ns and hold +0.047 ns on the stage's own extraction). The
-  session ended before the stage wrote its database, so no sign-off run has
-  judged this flow's output, and the README's layout figures still come from
-  eco-4 on route-1. On a shared machine the flow ran five hours from global
-  placement and had not left the ECO stage (detailed route 68 minutes, the
-  ECO's full route and first antenna round 102 minutes): with the checks and
-  the sign-off run after it, longer than a session allows.
-- Electrical: 32 slew pins at ss (worst 2.89 ns at `channel_repeater_50/A`),
-  19 at tt, 16 at ff; `g_port[2].u_bank_odd` `dout1[0]` at 31.1 fF against
-  27.6.
+  pass (eco-5: after the first pass, 14 slew pins, 1 capacitance miss, setup
+  +0.327 ns and hold +0.047 ns on the stage's own extraction). The session
+  ended before the stage wrote its database, so no sign-off run has judged
+  this flow's output, and the README's layout figures still come from eco-4 on
+  route-1. On a shared machine the flow ran from global placement (about five
+  hours) and had not left the ECO stage (detailed route 68 minutes, the ECO's
+  full route and first antenna round 102 minutes): with the checks and the
+  sign-off run after it, longer than a session allows.
+- Electrical, in signoff-4 on eco-4: 32 slew pins at ss (worst 2.89 ns at
+  `channel_repeater_50/A`), 19 at tt, 16 at ff; `g_port[2].u_bank_odd`
+  `dout1[0]` at 31.1 fF against 27.6.
 - The placed cell count is about 51,500 against the planned 37,000, with the
   FIFO depth at its lower limit. The plan breaks it down by origin.
 - Mutants: the last recorded draw (signoff-4) runs the twelve sign-off bench
