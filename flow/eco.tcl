@@ -295,7 +295,12 @@ proc net_ends {net} {
 set repeater_master sky130_fd_sc_hd__buf_4
 set long_net_master sky130_fd_sc_hd__buf_8
 set long_net_segment 250.0
-set post_route_passes 3
+# extracted wire capacitance that one buf_8 drives well within the limit at ss: 250 um of the routed
+# block's wire at about 0.36 fF/um
+set long_net_piece_cap 0.09e-12
+# In eco-5 a pass after the first changed only a few nets (75 rerouted in pass 2), so the stage allows
+# five; it stops at the first pass that finds nothing over a limit.
+set post_route_passes 5
 set pass 0
 while {1} {
   write_db $work/pass_$pass.odb
@@ -360,15 +365,31 @@ while {1} {
   # and buf_12 drivers on 600 to 900 um of routed wire had 1.0 to 2.9 ns of slew at ss (trial of this
   # stage on route-1). Each net is cut into pieces of 250 um at most, and a net that an SRAM output
   # drives gets a buffer at the pin first.
+  # The pieces are counted from the routed wire too: a net that detours round the SRAMs carries more
+  # wire than the distance to its farthest load (eco-5, pass 1: an a32o_4 with 270 um to its load had
+  # 0.37 pF of extracted wire and 2.2 ns of slew). A net that a logic gate drives gets its first
+  # repeater beside the gate, so that the gate drives a stub only.
   foreach net [electrical_nets] {
     set ends [net_ends $net]
     if {![llength $ends]} continue
     lassign $ends driver far distance from_macro
-    set length [ord::dbu_to_microns $distance]
-    set pieces [expr {int(ceil($length / $long_net_segment))}]
-    if {$pieces < 2 && !$from_macro} continue
     set name [$net getName]
-    set start [expr {$from_macro ? 0 : 1}]
+    set length [ord::dbu_to_microns $distance]
+    set wire_cap [[sta::find_net $name] wire_capacitance [sta::cmd_scene] max]
+    set pieces [expr {max(int(ceil($length / $long_net_segment)), int(ceil($wire_cap / $long_net_piece_cap)))}]
+    # A clock net stays to the clock balance: no repeater goes into a tree.
+    set from_gate 0
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set from_gate [expr {![regexp {__(buf|clkbuf|inv|clkinv)_} [[[$iterm getInst] getMaster] getName]]}]
+      } elseif {[regexp -nocase {^(clk|gate)} [[$iterm getMTerm] getName]]} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    set start [expr {$from_macro || $from_gate ? 0 : 1}]
+    if {$pieces < 2 && $start} continue
     for {set piece $start} {$piece < max($pieces, 1)} {incr piece} {
       set fraction [expr {double($piece) / max($pieces, 1)}]
       set point [list [ord::dbu_to_microns [expr {round([lindex $driver 0] + $fraction * ([lindex $far 0] - [lindex $driver 0]))}]] \
@@ -376,7 +397,8 @@ while {1} {
       insert_buffer -buffer_cell $long_net_master -net [sta::find_net $name] -location $point \
         -buffer_name long_net_repeater -net_name long_net_repeater_net
     }
-    puts "eco: [expr {max($pieces, 1) - $start}] repeaters on $name, [format %.0f $length] um"
+    puts "eco: [expr {max($pieces, 1) - $start}] repeaters on $name, [format %.0f $length] um,\
+      [format %.3f [expr {$wire_cap * 1e12}]] pF of wire"
   }
 
   repair_design -slew_margin 20 -cap_margin 20
