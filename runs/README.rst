@@ -44,6 +44,8 @@ the runs that decided something.
   detailed route.
 * ``eco-5.rst``: the ECO stage of that run with the long-net repeaters,
   stopped during its second pass.
+* ``eco-6.rst``: the ECO stage run to its end, with repeaters counted from
+  the routed wire, and why its last slew pin stays.
 * ``signoff-3.rst``: the whole sign-off runs on eco-4 (signoff-3 and
   signoff-4), the clock-crossing uncertainty before and after, and recovery
   and removal by reset domain.

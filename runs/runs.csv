@@ -23,3 +23,4 @@ signoff-3,2026-12-23,848302f,whole sign-off run on eco-4 (extracted; 0.75 ns fro
 signoff-4,2026-12-23,d0e2c5b,whole sign-off run on eco-4 again (twelve bench runs; SIGNOFF OPEN on electrical only; 29 passed),0.140,0.000,0.061,,0,6624661,51493
 route-3,2026-12-24,50de9b1,make signoff from an empty build folder through detailed route (slack from the global route after its repair; 2 router violations left to the ECO),0.34,0.00,0.03,0,2,6624661,
 eco-5,2026-12-24,50de9b1,ECO stage of make signoff with long-net repeaters; stopped in pass 2 (figures after pass 1 on the stage's own extraction: 14 slew pins),0.327,0.00,0.047,,,6624661,
+eco-6,2026-12-24,d300c8d,ECO stage of make signoff with repeaters counted from the routed wire; five passes; 1 slew pin left (stage's own extraction),0.320,0.00,0.048,,0,6624661,
