@@ -8,8 +8,8 @@ to C6. Every finding below held for the plan and
 was fixed there before the RTL was written. The last column names the bench
 run (``+test=NAME``), script or flow run that covers it, and what that run
 showed. Unless another run is named, a bench run passed in the whole sign-off
-run signoff-2 (commit 2f74344), on the RTL and on the synthesized and final
-netlists.
+run signoff-5 (commit d300c8d, on the database of eco-6), on the RTL and on
+the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,8 @@ netlists.
        port cycles at most and ``pN_us_valid`` gaps are 1 port cycle,
        against the specification's longest of 120 and 240. A lag of 480
        pairs, beyond the specification, reaches 212 and fails the run
-       (``tests/cases/bench_turnaround_lag.sh``).
+       (``tests/cases/bench_turnaround_lag.sh``, which also fails as it
+       should in the ``make signoff`` of signoff-5).
    * - R2
      - An asynchronous port reset inside core-clocked logic can fall in the
        setup window of a shared arbiter or SRAM pin and corrupt another
@@ -42,7 +43,7 @@ netlists.
      - high
      - Core-side logic of a port stays in the core reset domain and is
        flushed synchronously by the port flag.
-     - ``port_reset`` passes. The crossings check of signoff-2 passes on the
+     - ``port_reset`` passes. The crossings check of signoff-5 passes on the
        final netlist in ``func`` mode, with the port flags as 8 synchronizer
        crossings, the reset pins as 18 reset crossings and none unlisted. It
        judges structure only.
@@ -82,10 +83,10 @@ netlists.
      - high
      - A channel on all four sides of every macro; small SRAMs at least
        40 um from every core edge.
-     - The floorplan target script passes on the final database of route-1
-       and fails on an SRAM moved against the core edge. It has not run on
-       the database of eco-3. On that database signoff-2 finds no open among
-       52,176 signal nets, and its macros check passes.
+     - The floorplan target script passes on the final database of eco-6,
+       and it failed on an SRAM moved against the core edge (route-1). On
+       that database signoff-5 finds no open among 52,393 signal nets, and
+       its macros check passes.
    * - R8
      - One 80 um channel could not carry column 3's row crossings.
      - medium
@@ -93,17 +94,17 @@ netlists.
      - groute-1 overflowed around the banks (17,916 in all), and its per-channel
        summary was not printed. The row channel was widened to 160 um. At
        groute-5 the busiest column channel needs 71% of its tracks and the
-       first route has no overflow. signoff-2 finds no routing violation or
+       first route has no overflow. signoff-5 finds no routing violation or
        short.
    * - R9
      - A west clock entry puts the far sinks 5.1 mm away, over the 3.5 ns
        insertion delay at ss.
      - medium
      - Core and configuration clocks enter at the middle of the north edge.
-     - ``scripts/check_clock_tree.sh`` on the routed database of eco-3 gives
-       3.351 ns core insertion and 0.496 ns core and configuration skew at
-       ss, and 0.303 and 0.225 ns skew at tt and ff. route-1 had missed both
-       at ss (3.608 and 0.824 ns). The clocks check of signoff-2 passes.
+     - ``scripts/check_clock_tree.sh`` on the final database of eco-6 gives
+       3.366 ns core insertion and 0.560 ns core and configuration skew at
+       ss, and 0.340 and 0.246 ns skew at tt and ff. route-1 had missed both
+       at ss (3.608 and 0.824 ns). The clocks check of signoff-5 passes.
    * - R10
      - A binary-reflected Gray pointer wraps with three bits changing at
        depths 6, 10 and 12.
@@ -192,9 +193,11 @@ The review of the routed design (signoff-2) gave C1 to C6.
      - high
      - Inter-clock setup uncertainty of 0.75 ns from ``clk_cfg`` to
        ``clk_core`` in both modes.
-     - Sign-off slack of signoff-3 passes with it; the worst such path is
-       +0.150 ns, against -0.199 ns on eco-3's database with the change
-       (run record signoff-3).
+     - The slack check of signoff-5 passes with it in both modes. The worst
+       setup path at ss (+0.275 ns) lies inside ``clk_core``, and the worst
+       path from ``clk_cfg`` into ``clk_core`` keeps +0.793 ns (run record
+       signoff-5). On eco-3's database the change gave -0.199 ns, and on
+       eco-4's +0.150 ns (run record signoff-3).
    * - C2
      - The ECO stage routes the block again after its repair, and nothing
        repairs what that route made: 201 slew pins at ss and one
@@ -203,17 +206,20 @@ The review of the routed design (signoff-2) gave C1 to C6.
      - Repair passes on the route's own extraction with an incremental route
        in the same session, and repeaters on long nets that the repair
        leaves.
-     - eco-4 took the slew misses of its route from 151 to 32 pins, and
-       signoff-3 finds 32 at ss and one capacitance miss. The repeaters on
-       long nets have not run to the end; the item stays open in
-       ``signoff/pending``.
+     - eco-6 cuts long nets with repeaters counted from their extracted wire,
+       in five passes, and took the slew misses from 141 pins to 1 on its own
+       extraction. signoff-5 finds 1 slew pin at ss (0.827 ns, the last piece
+       of a repeater chain across an SRAM) and 1 capacitance pin (an SRAM
+       output 0.21 fF over), against 32 and 1 in signoff-3 on eco-4. The
+       item stays open in ``signoff/pending``.
    * - C3
      - An SRAM address net on met4 breaks the antenna rule after three
        rounds of diodes.
      - medium
      - A buffer at every SRAM input whose net runs far, and a repeater on
        any net still over the rule.
-     - The antenna check of signoff-3 passes.
+     - The antenna check of signoff-5 passes, with no net or pin over the
+       rule.
    * - C4
      - The bench does not reach the interlock limits, drives overrun on port
        0 only, and fails from an all-ones start.
@@ -222,8 +228,9 @@ The review of the routed design (signoff-2) gave C1 to C6.
        on each port in turn, and the skid register check from the first
        reset.
      - ``turnaround``, ``vec_us_rules`` and ``port_reset`` pass from zeros
-       and from ones; ``tests/cases/bench_turnaround_lag.sh`` and
-       ``bench_skid_ready.sh`` fail as they should.
+       and from ones on both netlists in signoff-5;
+       ``tests/cases/bench_turnaround_lag.sh`` and ``bench_skid_ready.sh``
+       fail as they should in its ``make signoff``.
    * - C5
      - Mutant 17 survives because no document says in which cycle a
        symbol's read ends.
@@ -232,7 +239,9 @@ The review of the routed design (signoff-2) gave C1 to C6.
        pins, and the ``read_end`` run places pair 1,023 across it.
      - ``read_end`` passes and fails on the mutant; signoff-3's draw caught
        it. The sign-off bench takes twelve runs, so ``read_end`` runs in
-       ``make bench`` and ``make bench-cases``.
+       ``make bench`` and ``make bench-cases``, and mutant 17 survives the
+       draw of signoff-5. ``tests/cases/bench_read_end_early.sh`` fails as
+       it should in the ``make signoff`` of signoff-5.
    * - C6
      - The README has no rows for recovery and removal per domain, the
        rejoin figure, edges, layers or the placed cell count.

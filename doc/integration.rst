@@ -7,11 +7,12 @@ with ten SRAM macros, and the chip carries two copies of it, one for each group
 of four lines. Its ports and registers are given in *Screechowl-TDF
 interface*, and its operation in *Screechowl-TDF specification*.
 
-The block is not signed off. The whole sign-off run signoff-2, on the database
-of the ECO run eco-3 (commit 2f74344), ends SIGNOFF OPEN with 27 checks passed
-and two open (see `Open items`_). Each figure below names the run that gave
-it. Figures marked *estimate* rest on the SRAMs' typical-only Liberty, which the
-block's timing derates by 10% at every corner, or on their estimated power.
+The block is not signed off. The whole sign-off run signoff-5, on the database
+of the ECO run eco-6 (commit d300c8d), ends SIGNOFF OPEN with 29 checks passed
+and one open, electrical (see `Open items`_). Each figure below names the run
+that gave it. Figures marked *estimate* rest on the SRAMs' typical-only
+Liberty, which the block's timing derates by 10% at every corner, or on their
+estimated power.
 
 Two copies on the chip
 ----------------------
@@ -47,7 +48,7 @@ its own count plus the same margin.
 Once running, every strobe must fall four core cycles before a superframe
 boundary. A strobe anywhere else realigns that copy and sets ``FLAGS.realign``.
 
-In the ``strobe`` run of signoff-2, a strobe one core cycle after the reset
+In the ``strobe`` run of signoff-5, a strobe one core cycle after the reset
 release was not counted, and one two to four cycles after it was counted once.
 With ``START_COUNT`` two strobes ahead, the first strobe did not start the
 scheduler and the second did. The bench holds one copy, so two copies have not
@@ -82,10 +83,13 @@ The block times ``clk_cfg`` and ``clk_core`` together as synchronous clocks, wit
 every rising edge of ``clk_cfg`` on a rising edge of ``clk_core``. The chip must
 divide the core clock by two and deliver both so that their rising edges line
 up at the block's registers, which means balancing the two pins to the block's
-own insertion delays (see `Clock trees`_). signoff-2 timed them with no offset
-between the two pins, and its worst setup path at ss runs from ``clk_cfg`` to
-``clk_core`` with +0.167 ns of slack. Any offset that the chip leaves between
-the two pins comes out of that margin.
+own insertion delays (see `Clock trees`_). signoff-5 timed them with no offset
+between the two pins. Its worst setup path at ss (+0.275 ns) lies inside
+``clk_core``. The worst path from ``clk_cfg`` into ``clk_core``, with the
+configuration clock's 0.75 ns uncertainty, keeps +0.793 ns at ss
+(``report_checks -from clk_cfg -to clk_core`` on eco-6's final database with
+signoff-5's parasitics, read as the reset timing report reads them). Any offset that the chip leaves between the two pins comes out
+of this margin.
 
 The port clocks are asynchronous to the core and to one another. The clock
 unit stops a port clock while its line is down and restarts it at any phase.
@@ -99,7 +103,7 @@ port N's clock is stopped:
   ends. Pairs of port N that were not written go out as zero tones, and
   ``FLAGS.underrun[N]`` is set. The commit bit of an RMC frame that the lane
   was sending clears when the read ends (988 core cycles after the stop in the
-  ``clock_stop`` run of signoff-2).
+  ``clock_stop`` run of signoff-5).
 * Upstream, feed N falls behind ``vec_us``. When the next ``vec_us`` write comes
   within eight slots of its read, the feed drops its pending symbols and sets
   ``FLAGS.us_overrun[N]``.
@@ -111,7 +115,7 @@ three symbol periods of the release, which is 4,968 core cycles. The
 ``clock_restart`` run stops and restarts each port clock in turn at a random
 phase in mid-symbol, with the port reset asserted before or after the stop at
 random, and checks every tone of the other ports and of ``vec_ds``. It passed
-in signoff-2 on the RTL and on the synthesized and final netlists, the netlists
+in signoff-5 on the RTL and on the synthesized and final netlists, the netlists
 from four start states each. The symbol that rejoined the port started this
 many core cycles after the release:
 
@@ -168,7 +172,7 @@ directly.
 A core reset alone (``rst_n``) resets the whole block, every port domain with
 it. Registers, sticky flags, counters, ``STROBE_COUNT`` and ``CTRL.enable``
 return to their reset values. The SRAM contents are kept, and are undefined
-after power-up. The ``core_reset`` run of signoff-2 resets the core in
+after power-up. The ``core_reset`` run of signoff-5 resets the core in
 mid-traffic, reads ``ID`` in the first configuration cycle after the release,
 and checks every register and the RMC frames.
 
@@ -178,7 +182,7 @@ two core cycles after the reset asserts and falls two core cycles after the
 port engine leaves reset. ``pN_ds_ready`` and ``pN_us_valid`` stay low while
 either is set. Registers, RMC frames, sticky flags and the other ports are not
 affected, and ``vec_ds`` carries zero tones for port N while it has no data. In
-the ``port_reset`` run of signoff-2 each port was reset in mid-traffic and
+the ``port_reset`` run of signoff-5 each port was reset in mid-traffic and
 rejoined with a symbol that started 8 to 11 core cycles after its release.
 
 The chip may use this order:
@@ -200,15 +204,45 @@ not been run.
 
 Inside the block each raw reset reaches its registers within one core period
 (a 12.58 ns maximum delay), and recovery and removal are timed from each
-synchronizer's output. In signoff-2 the worst recovery slack is +3.289 ns at ss
-(core domain) and the worst removal slack +0.211 ns at ff (port 2's domain).
-The report gives no figure for each domain.
+synchronizer's output. ``make reset-timing`` on the final database of eco-6,
+with the parasitics of signoff-5, times all 1,693 reset pins in ``func``:
+
+.. list-table:: Reset slack by domain, eco-6
+   :header-rows: 1
+
+   * - Domain
+     - Recovery at ss
+     - Removal at ff
+     - Reset pin to synchronizer at ss
+   * - core
+     - +3.805 ns
+     - +0.341 ns
+     - +11.588 ns
+   * - port 0
+     - +15.635 ns
+     - +0.241 ns
+     - +10.646 ns
+   * - port 1
+     - +15.913 ns
+     - +0.292 ns
+     - +10.337 ns
+   * - port 2
+     - +16.107 ns
+     - +0.171 ns
+     - +9.775 ns
+   * - port 3
+     - +15.990 ns
+     - +0.239 ns
+     - +10.081 ns
+
+The slack check of signoff-5 gives the same worst figures, +3.805 ns of
+recovery at ss and +0.171 ns of removal at ff.
 
 Port budgets
 ------------
 
 Each budget is the time outside the block, the neighbour's clock-to-out and
-the wire to it. The budgets are the specification's, and signoff-2 checked the
+the wire to it. The budgets are the specification's, and signoff-5 checked the
 constraints against them.
 
 .. list-table::
@@ -274,7 +308,7 @@ block's clock pin plus the mean arrival below. The chip balances its tree so
 that this edge lines up with the neighbour's registers. The figures are the
 same in ``func`` and ``shift``.
 
-.. list-table:: Mean clock arrival at the block's registers, signoff-2
+.. list-table:: Mean clock arrival at the block's registers, signoff-5
    :header-rows: 1
 
    * - Clock
@@ -282,45 +316,46 @@ same in ``func`` and ``shift``.
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk_core``
-     - 3.195 ns
-     - 1.802 ns
-     - 1.181 ns
+     - 3.231 ns
+     - 1.817 ns
+     - 1.191 ns
    * - ``clk_cfg``
-     - 3.130 ns
-     - 1.753 ns
-     - 1.133 ns
+     - 3.097 ns
+     - 1.717 ns
+     - 1.116 ns
    * - ``clk_p0``
-     - 1.763 ns
-     - 0.983 ns
-     - 0.658 ns
+     - 1.728 ns
+     - 0.963 ns
+     - 0.646 ns
    * - ``clk_p1``
-     - 1.737 ns
-     - 0.968 ns
-     - 0.650 ns
+     - 1.776 ns
+     - 0.989 ns
+     - 0.663 ns
    * - ``clk_p2``
-     - 1.759 ns
-     - 0.980 ns
-     - 0.658 ns
+     - 1.815 ns
+     - 1.012 ns
+     - 0.678 ns
    * - ``clk_p3``
-     - 1.804 ns
-     - 1.004 ns
-     - 0.674 ns
+     - 1.829 ns
+     - 1.018 ns
+     - 0.683 ns
 
-In signoff-2 every port meets its budget. The output paths keep +2.180 ns of
-setup slack at ss (``vec_ds_tag[1]``) and +0.569 ns of hold slack at ff
-(``vec_ds_data[176]``). The report names only the worst path of each kind. At
-ss the worst setup path (+0.167 ns) lies inside the block, so no input setup
-slack at ss was reported on its own. At ff the worst hold path (+0.062 ns,
-estimate) ends on an SRAM address pin.
+In signoff-5 every port meets its budget. The input paths keep +1.380 ns of
+setup slack at ss (``vec_us_valid``) and +0.881 ns of hold slack at ff
+(``vec_us_data[69]``). The output paths keep +2.404 ns of setup slack at ss
+(``vec_ds_data[127]``) and +0.577 ns of hold slack at ff
+(``vec_ds_data[182]``). The block's worst setup path at ss (+0.275 ns) lies
+inside the block, and its worst hold path at ff (+0.060 ns) ends on the scan
+data pin of an upstream FIFO entry of port 1.
 
 Clock trees
 -----------
 
 The chip balances its clock tree to the block's insertion delay at each corner.
-The figures below come from ``scripts/check_clock_tree.sh`` on the routed
-database of eco-3, from the clock pin to every register and SRAM clock pin.
+The figures below come from ``scripts/check_clock_tree.sh`` on the final
+database of eco-6, from the clock pin to every register and SRAM clock pin.
 
-.. list-table:: Insertion delay, earliest to latest sink, eco-3
+.. list-table:: Insertion delay, earliest to latest sink, eco-6
    :header-rows: 1
 
    * - Tree
@@ -329,41 +364,41 @@ database of eco-3, from the clock pin to every register and SRAM clock pin.
      - ff
      - Target at ss
    * - ``clk_core``
-     - 2.855 to 3.351 ns
-     - 1.673 to 1.976 ns
-     - 1.150 to 1.367 ns
+     - 2.873 to 3.366 ns
+     - 1.678 to 1.954 ns
+     - 1.150 to 1.343 ns
      - 3.5 ns
    * - ``clk_cfg``
-     - 2.908 to 3.317 ns
-     - 1.677 to 1.935 ns
-     - 1.142 to 1.332 ns
+     - 2.805 to 3.191 ns
+     - 1.613 to 1.853 ns
+     - 1.097 to 1.274 ns
      - 3.5 ns
    * - ``clk_p0``
-     - 1.644 to 1.789 ns
-     - 0.931 to 1.015 ns
-     - 0.636 to 0.699 ns
+     - 1.558 to 1.762 ns
+     - 0.887 to 1.005 ns
+     - 0.609 to 0.691 ns
      - 3.0 ns
    * - ``clk_p1``
-     - 1.615 to 1.771 ns
-     - 0.915 to 1.008 ns
-     - 0.625 to 0.692 ns
+     - 1.646 to 1.806 ns
+     - 0.942 to 1.031 ns
+     - 0.644 to 0.708 ns
      - 3.0 ns
    * - ``clk_p2``
-     - 1.621 to 1.790 ns
-     - 0.917 to 1.019 ns
-     - 0.626 to 0.701 ns
+     - 1.612 to 1.848 ns
+     - 0.919 to 1.056 ns
+     - 0.632 to 0.726 ns
      - 3.0 ns
    * - ``clk_p3``
-     - 1.701 to 1.831 ns
-     - 0.963 to 1.039 ns
-     - 0.659 to 0.717 ns
+     - 1.652 to 1.837 ns
+     - 0.942 to 1.049 ns
+     - 0.647 to 0.724 ns
      - 3.0 ns
 
-The skew across core and configuration sinks is 0.496, 0.303 and 0.225 ns at
-ss, tt and ff, against 0.6 ns, and the worst port tree's skew is 0.169 ns at
-ss, against 0.5 ns. The clock check and the sign-off extract the wires with
-different rules, so their mean arrivals differ by up to 0.09 ns. The port
-budgets count from the sign-off's figures in `Port budgets`_.
+The skew across core and configuration sinks is 0.560, 0.340 and 0.246 ns at
+ss, tt and ff, against 0.6 ns, and the worst port tree's skew is 0.237 ns at
+ss (``clk_p2``), against 0.5 ns. The clock check and the sign-off extract the
+wires with different rules, so their mean arrivals differ by up to 0.12 ns.
+The port budgets count from the sign-off's figures in `Port budgets`_.
 
 Power
 -----
@@ -371,21 +406,21 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at a nominal 1.8 V. Its supply
 pins are the met5 straps themselves, 66 for ``VDD`` and 67 for ``VSS``, which
 run east to west across the core from 10.12 um inside the west edge to 10.40 um
-inside the east edge (signoff-2), 1.6 um wide. The straps of each net repeat
+inside the east edge (signoff-5), 1.6 um wide. The straps of each net repeat
 every 27.2 um. The flow draws the grid with met1 rails 0.48 um wide along the
 rows, met4 stripes 1.6 um wide running north to south and repeating every 27.14
 um for each net, and the met5 straps. Each SRAM joins the grid through its own
 ``vccd1`` and ``vssd1`` rings on met4, which the met5 straps cross. In
-signoff-2 every pin and shape of both nets is connected.
+signoff-5 every pin and shape of both nets is connected.
 
 The static drop limit is 3% on each rail with 5 mW on every SRAM macro. The
 drops of the block and of the chip's grid add, so the chip's grid gets what the
-block leaves of the 3%. The ``ir`` check of signoff-2 takes the workload's
-power at tt and adds 5 mW to every SRAM macro, which gives 165.9 mW in all and
+block leaves of the 3%. The ``ir`` check of signoff-5 takes the workload's
+power at tt and adds 5 mW to every SRAM macro, which gives 166.1 mW in all and
 8.0 to 9.4 mW for each macro (91.4 mW for all ten). The SRAM power is only
 what their Liberty states plus the 5 mW, so these figures are estimates.
 
-.. list-table:: Worst static drop, signoff-2 (estimate)
+.. list-table:: Worst static drop, signoff-5 (estimate)
    :header-rows: 1
 
    * - Rail
@@ -394,11 +429,11 @@ what their Liberty states plus the 5 mW, so these figures are estimates.
      - Left for the chip's grid
    * - ``VDD``
      - 0.041% (0.736 mV)
-     - SRAM of bank (3, odd)
+     - SRAMs of the four odd banks, alike to 1 uV
      - 2.959% (53.26 mV)
    * - ``VSS``
-     - 0.046% (0.828 mV)
-     - SRAM of bank (0, even)
+     - 0.046% (0.827 mV)
+     - SRAMs of the four even banks, alike to 1 uV
      - 2.954% (53.17 mV)
 
 The check holds every met5 strap at its supply along its whole length. Since
@@ -410,18 +445,18 @@ measured.
 Fill, density and keep-out
 --------------------------
 
-The block has no metal fill, and its density was not checked (signoff-2). The
+The block has no metal fill, and its density was not checked (signoff-5). The
 chip's fill and its density check cover the block's area on every layer.
 
-The block routes signals on met1 to met5 (47.1 mm of signal wire on met5 in
-signoff-2) and its grid on met1, met4 and met5. Because met5 is the top metal,
+The block routes signals on met1 to met5 (44.6 mm of signal wire on met5 in
+signoff-5) and its grid on met1, met4 and met5. Because met5 is the top metal,
 no chip wire, cell or strap can cross the block, and the keep-out is the whole
 outline on every layer. No halo outside the outline was derived or checked.
 The chip's DRC with both copies in place judges the spacing at the edges.
 
 Pins sit on the die edge, on met2 on the north and south edges and on met3 on
 the west edge. Nothing connects on the east edge. The SRAM macros are the
-kit's, and the DRC and LVS of signoff-2 treat them as black boxes.
+kit's, and the DRC and LVS of signoff-5 treat them as black boxes.
 
 Scan
 ----
@@ -429,7 +464,7 @@ Scan
 Every flop is a scan flop, in 16 chains that do not mix clocks. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains, route-1
+.. list-table:: Scan chains, eco-6
    :header-rows: 1
 
    * - Chains
@@ -437,7 +472,7 @@ from ``scan_in[k]`` to ``scan_out[k]``.
      - Flops in each chain
    * - 0 to 9
      - ``clk_core``
-     - 716, 716, 721, 720, 717, 724, 716, 725, 723, 718
+     - 716, 716, 718, 723, 720, 721, 716, 725, 721, 720
    * - 10, 11
      - ``clk_cfg``
      - 182, 182
@@ -452,13 +487,11 @@ reset from its pin. In ``shift`` both are high and every clock pin runs at
 20 ns, half the period, after the edge. In ``func`` both are held low.
 
 The chain lengths come from the scan shift simulation on the final database of
-route-1, in which all 16 chains shifted (10,212 flops). It has not been run on
-the database of eco-3, whose final netlist has the same 10,212 registers in
-signoff-2. The ``shift`` mode meets timing in signoff-2 at every corner, with
-a worst setup or recovery slack of +4.472 ns at ss and a hold slack of
-+0.062 ns at ff (estimate). No capture mode is constrained, and the
-equivalence check compares the netlists with ``scan_en`` and ``test_mode`` at 0
-only.
+eco-6, in which all 16 chains shifted (10,212 flops). The ``shift`` mode meets
+timing in signoff-5 at every corner, with a worst setup or recovery slack of
++4.826 ns at ss and a hold slack of +0.060 ns at ff. No capture mode is
+constrained, and the equivalence check compares the netlists with ``scan_en``
+and ``test_mode`` at 0 only.
 
 Views
 -----
@@ -466,7 +499,8 @@ Views
 ``make views`` builds every view from the final database into
 ``build/flow/views_out``. The LEF and the timing models are also committed in
 ``views/``, and the sign-off run compares them with a fresh build. The views
-in ``views/`` come from the database of eco-4.
+in ``views/`` were rebuilt from the database of eco-6 (``make update-views``)
+before signoff-5 ran.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +509,7 @@ in ``views/`` come from the database of eco-4.
      - Notes
    * - GDS
      - the flow's own (``make final``); DRC without density and LVS pass in
-       signoff-3
+       signoff-5
    * - abstract LEF (``lef/screechowl_tdf.lef``)
      - every used layer blocked whole over the core; signal pins on the
        outline, supplies ``VDD`` and ``VSS``
@@ -484,8 +518,8 @@ in ``views/`` come from the database of eco-4.
        hold arcs, and the ports' SDC drivers (``buf_2`` on inputs,
        ``clkbuf_8`` on clocks) are taken out of every arc, so the chip's own
        driver adds its delay once. ``make check-views`` gives the flat run's
-       port slack within 20 ps at each corner and mode. Paths through the
-       SRAMs are estimates.
+       port slack within 20 ps at each corner and mode (14 ps at most on
+       eco-6's views). Paths through the SRAMs are estimates.
    * - netlist
      - with and without supply pins; fill, tap and decap cells left out
    * - SPEF
@@ -497,8 +531,8 @@ in ``views/`` come from the database of eco-4.
 Open items
 ----------
 
-These items of ``signoff/pending`` stayed open in signoff-3, on the
-database of eco-4:
+These items of ``signoff/pending`` stayed open in signoff-5, on the
+database of eco-6:
 
 .. list-table::
    :header-rows: 1
@@ -506,16 +540,22 @@ database of eco-4:
    * - Check
      - Figure
    * - electrical, slew
-     - 32 pins over 0.75 ns at ss (worst 2.89 ns, ``channel_repeater_50/A``),
-       19 at tt and 16 at ff
+     - 1 pin over 0.75 ns at ss, ``long_net_repeater26015/A`` at 0.827 ns in
+       ``func`` and ``shift``; none at tt or ff
    * - electrical, capacitance
-     - ``g_port[2].u_bank_odd`` SRAM output ``dout1[0]`` at 31.1 fF against
-       27.6 fF
+     - ``g_port[2].u_bank_odd`` SRAM output ``dout1[13]`` at 27.77 fF against
+       27.56 fF at ss
 
-The slew misses sit on eight routed nets of 430 to 890 um, which the ECO
-stage's repair judged within the limit by its own estimate. The stage now
-cuts such nets with repeaters, not yet run to the end. The block has no fill
-and no density check. The longest hold-offs that the specification gives on
-the port links (``pN_ds_ready`` low for 120 port cycles, ``pN_us_valid`` low
-for 240) are bounds that the design stays far below: the ``turnaround`` run
-at the largest lead and lag reaches 3 and 1 port cycles.
+The slew pin ends the last piece of a repeater chain that crosses the SRAM of
+bank (1, odd) from north to south. The ECO stage places a net's repeaters on
+the straight line from driver to load, and those that fall inside the macro
+are legalized to its edges. The last piece therefore runs 434 um from just
+north to just south of the macro with nothing between (run record eco-6). The
+capacitance pin is an SRAM output on a short net with an antenna diode,
+0.21 fF over its limit. The ECO stage's own count
+(``sta::max_capacitance_violation_count``) did not report it, although
+``report_check_types`` lists it. The block has no fill and no density check.
+The longest hold-offs that the specification gives on the port links
+(``pN_ds_ready`` low for 120 port cycles, ``pN_us_valid`` low for 240) are
+bounds that the design stays far below. The ``turnaround`` run of signoff-5 at
+the largest lead and lag reaches 3 and 1 port cycles.

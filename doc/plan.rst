@@ -529,89 +529,124 @@ The breakdown per unit comes from synthesis with the hierarchy kept
 Placed cell count
 ~~~~~~~~~~~~~~~~~
 
-Synthesis gives 38,982 standard cells besides the ten macros. After detailed
-placement the design holds 49,169, and the routed database of run eco-3 holds
-57,693 without taps and fill. The table sorts them by the step that added them
-(``scripts/cell_breakdown.tcl``, ``make cell-breakdown``), on eco-3's database
-and on the placed database of the flow run that eco-3 builds on. A cell counts
-as synthesized when its instance name is in the synthesized netlist. The other
-classes are told apart by instance name and master, and the script fails on a
-cell that falls in no class or in two.
+Synthesis gives 39,220 standard cells besides the ten macros in the
+``make signoff`` run at d300c8d that built eco-6, and gave 38,982 in the flow
+run under eco-3 (route-1). After detailed placement route-1's flow held
+49,169. The routed database of run eco-3 holds 57,693 without taps and fill,
+and that of eco-6 holds 58,169. The table sorts them by the step that added
+them (``scripts/cell_breakdown.tcl``, ``make cell-breakdown``), on the placed
+database of route-1's flow and on the routed databases of eco-3 and eco-6. The
+placed database of route-3's flow, which eco-6 builds on, was not broken
+down. A cell counts as synthesized when its instance name is in the
+synthesized netlist. The other classes are told apart by instance name and
+master, and the script fails on a cell that falls in no class or in two.
+
+On eco-6's database the script first failed on 56 cells that it had no class
+for: the ECO stage's 53 long-net repeaters (``long_net_repeater``) and 3
+repair buffers named ``max_cap``. The script now counts the first among the
+ECO buffers and the second among the repair buffers, and the eco-6 column is
+its output after that change.
 
 .. list-table::
    :header-rows: 1
 
    * - Origin
-     - Placed
+     - Placed, route-1
      - eco-3
-     - Area in eco-3 (um\ :sup:`2`)
+     - eco-6
+     - Area in eco-6 (um\ :sup:`2`)
    * - synthesized logic
      - 37,176
      - 37,176
-     - 449,469
+     - 37,440
+     - 450,908
    * - port buffers (``buffer_ports``)
      - 954
      - 954
-     - 8,278
+     - 934
+     - 8,212
    * - scan input buffers
      - 16
      - 16
-     - 295
+     - 16
+     - 293
    * - channel repeaters
      - 1,076
      - 1,076
-     - 8,259
+     - 983
+     - 7,493
    * - repair buffers (``repair_design``)
      - 9,898
      - 10,280
-     - 88,446
+     - 9,847
+     - 94,024
+   * - ECO buffers (SRAM inputs, antenna and long-net repeaters)
+     - 0
+     - 0
+     - 535
+     - 3,211
    * - hold buffers
      - 0
      - 80
-     - 801
+     - 16
+     - 160
    * - clock trunks, tree buffers and delay cells
      - 0
      - 1,304
-     - 32,658
+     - 1,332
+     - 33,370
    * - tie cells
+     - 49
      - 49
      - 49
      - 184
    * - antenna diodes
      - 0
      - 6,758
-     - 16,911
+     - 7,017
+     - 17,559
    * - total
      - 49,169
      - 57,693
-     - 605,301
+     - 58,169
+     - 615,413
    * - taps
+     - 52,364
      - 52,364
      - 52,364
      - 65,518
    * - fill
      - 0
      - 428,854
-     - 3,216,713
+     - 428,045
+     - 3,206,600
 
-Placement takes out 1,806 synthesized cells: 1,804 of the 1,822 buffers
-that synthesis left, which the timing-driven placement's repair replaces with
-its own, and the two tie cells, which ``repair_tie_fanout`` replaces with 49.
-The 100 clock gates stay in the synthesized logic. The repair buffers are the
-largest addition, 20% of the placed cells and 15% of their area.
+In route-1's flow, placement takes out 1,806 synthesized cells: 1,804 of the
+1,822 buffers that synthesis left, which the timing-driven placement's repair
+replaces with its own, and the two tie cells, which ``repair_tie_fanout``
+replaces with 49. The 100 clock gates stay in the synthesized logic. The
+repair buffers are the largest addition, 20% of the placed cells and 15% of
+their area. In eco-6, 1,780 of the 39,220 synthesized cells are no longer in
+the routed database, and the 100 clock gates are still among the synthesized
+cells. Its repair buffers are 17% of the standard cells and 15% of their area.
 
 The repair does not over-buffer on the whole. Each repair buffer is traced up
 through the buffers added before it to the net that was repaired. After
-placement the 9,898 buffers sit on 6,046 nets, 1.6 per net, and 4,641 of those
-nets carry a single buffer. The repair's own lines (RSZ-0038) give the same
-ratio: 3,781 buffers in 3,879 nets and 1,289 in 1,463 nets in the two passes of
-the timing-driven placement, and 1,437 in 834 nets in the repair after the
-channel repeaters. Each pass answers the slew, capacitance and long-wire
-violations that it lists (4,049, 271 and 4 in the first). Only 514 buffers
-(5%) have both nets within 50 um and at most four loads, so that they shorten
-no wire. The one outlier is ``scan_en``, with 587 buffers in 75 levels for its
-10,246 loads. That tree is deep rather than large, and because both modes set
-``scan_en`` by case analysis, no timing check sees its delay.
+placement in route-1's flow the 9,898 buffers sit on 6,046 nets, 1.6 per net,
+and 4,641 of those nets carry a single buffer. The repair's own lines
+(RSZ-0038) give the same ratio: 3,781 buffers in 3,879 nets and 1,289 in 1,463
+nets in the two passes of the timing-driven placement, and 1,437 in 834 nets
+in the repair after the channel repeaters. Each pass answers the slew,
+capacitance and long-wire violations that it lists (4,049, 271 and 4 in the
+first). Only 514 buffers (5%) have both nets within 50 um and at most four
+loads, so that they shorten no wire. In eco-6 the 9,847 repair buffers sit on
+5,860 nets, 1.68 per net, 4,227 of those nets carry a single buffer, and 601
+buffers (6%) shorten no wire. The one outlier is ``scan_en``. In route-1's
+flow it had 587 buffers in 75 levels for its 10,246 loads, and in eco-6, where
+global placement holds the scan enable aside (run record gpl-2), it has 307
+in 46 levels for 10,314 loads. That tree is deep rather than large, and
+because both modes set ``scan_en`` by case analysis, no timing check sees its
+delay.
 
 I/O budgets
 ~~~~~~~~~~~

@@ -49,3 +49,5 @@ the runs that decided something.
 * ``signoff-3.rst``: the whole sign-off runs on eco-4 (signoff-3 and
   signoff-4), the clock-crossing uncertainty before and after, and recovery
   and removal by reset domain.
+* ``signoff-5.rst``: ``make signoff`` on eco-6, the whole sign-off run on
+  it, the clock-crossing path and recovery and removal by reset domain.

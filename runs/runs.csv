@@ -24,3 +24,4 @@ signoff-4,2026-12-23,d0e2c5b,whole sign-off run on eco-4 again (twelve bench run
 route-3,2026-12-24,50de9b1,make signoff from an empty build folder through detailed route (slack from the global route after its repair; 2 router violations left to the ECO),0.34,0.00,0.03,0,2,6624661,
 eco-5,2026-12-24,50de9b1,ECO stage of make signoff with long-net repeaters; stopped in pass 2 (figures after pass 1 on the stage's own extraction: 14 slew pins),0.327,0.00,0.047,,,6624661,
 eco-6,2026-12-24,d300c8d,ECO stage of make signoff with repeaters counted from the routed wire; five passes; 1 slew pin left (stage's own extraction),0.320,0.00,0.048,,0,6624661,
+signoff-5,2026-12-24,d300c8d,whole sign-off run in make signoff on eco-6 (SIGNOFF OPEN on electrical only: 1 slew pin and 1 capacitance pin; 29 passed),0.275,0.000,0.060,,0,6624661,58169

@@ -37,8 +37,8 @@ set classes [list \
   port_buffers {[regexp {^(input|output)\d+$} $name] && [regexp $buffer_masters $master]} \
   scan_input_buffers {[regexp {^scan_in_buffer_\d+$} $name] && [regexp $buffer_masters $master]} \
   channel_repeaters {[regexp {^channel_repeater_\d+$} $name] && [regexp $buffer_masters $master]} \
-  repair_buffers {[regexp {^(place|wire|load_slew|rebuffer|split|max_length)\d+$} $name] && [regexp $buffer_masters $master]} \
-  eco_buffers {[regexp {^(sram_input_buffer|antenna_repeater)\d*$} $name] && [regexp $buffer_masters $master]} \
+  repair_buffers {[regexp {^(place|wire|load_slew|rebuffer|split|max_length|max_cap)\d+$} $name] && [regexp $buffer_masters $master]} \
+  eco_buffers {[regexp {^(sram_input_buffer|antenna_repeater|long_net_repeater)\d*$} $name] && [regexp $buffer_masters $master]} \
   hold_buffers {[regexp {^hold\d+$} $name] && [regexp $buffer_masters $master]} \
   clock_tree {[regexp {^(clkbuf_|delaybuf_|core_|cfg_|sram_clock_)|_delay$} $name] && [regexp $buffer_masters $master]} \
   tie_cells {[string match sky130_fd_sc_hd__conb_* $master]} \

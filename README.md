@@ -7,52 +7,68 @@ symbols, and exchanges tone-major 256-bit beats with the vectoring engine over
 eight 512x32 tone banks. It is one flat sky130hd block, `screechowl_tdf`, with
 ten SRAM macros, to be signed off at 79.488 MHz.
 
-The design is **not signed off**. See "State" below.
+The design is **not signed off**: the whole sign-off run on the final
+database (signoff-5, in `make signoff` at commit d300c8d) ends SIGNOFF OPEN
+with 29 checks passed and electrical open, on one pin over the slew limit and
+one SRAM output 0.21 fF over its capacitance limit. See "State" below.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design of run eco-4, the database of the last
-whole sign-off run: eight tone banks in four columns along the north edge, the
-RMC buffer and the probe store in the south-west corner, and each port's logic
-south of its column. The core clock trunk drops down the channel between
-columns 1 and 2 (`make picture`).
+The picture shows the final database of run eco-6, the one that signoff-5
+judged: eight tone banks in four columns along the north edge, the RMC buffer
+and the probe store in the south-west corner, and each port's logic south of
+its column. The core clock trunk drops down the channel between columns 1 and
+2 (`make picture`).
+
+## Release 1.0
+
+Version 1.0 is commit d300c8d's flow, with the records and views of its run
+committed after it. It contains the RTL, the bench and its model, the
+constraints of both modes, the flow from synthesis to GDS and the hand-off
+views (`make views`: GDS, abstract LEF, Liberty models for func and shift at
+ss, tt and ff, netlists, SPEF and SDC; the LEF and the models are committed
+in `views/`, built from eco-6's database), the integration notes
+(*Screechowl-TDF integration notes*) and the run records. The release run
+(`signoff run signoff/screechowl_tdf.toml --release`, run record release-1)
+does not pass, because electrical is open: **1.0 is not signed off**. Three
+attempts on the slew misses (eco-4, eco-5, eco-6) took them from 201 pins to
+one; the two misses left are in `signoff/pending` with their causes and the
+next fix for each.
 
 ## Targets
 
-Figures come from the runs named. The layout figures come from the whole
-sign-off run signoff-3 and its repeat signoff-4 (recorded in
-`runs/signoff.csv`) on the database of run eco-4, an ECO trial at commit
-43c6307 on route-1's routed database. Run records eco-4 and signoff-3 say what
-differs from the flow at the head of the repository. Timing
-figures rest on the SRAMs' typical-only Liberty, derated by 10%, and are
-estimates where an SRAM path is the worst one.
+Figures come from the runs named: eco-6 is the ECO stage of `make signoff`
+at commit d300c8d and signoff-5 the whole sign-off run on its database
+(recorded in `runs/signoff.csv`). Timing figures rest on the SRAMs'
+typical-only Liberty, derated by 10%, and are estimates where an SRAM path is
+the worst one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tones per symbol, each direction | 8,192 | 8,192 down, 8,192 up | bench `test=workload`, signoff-3 |
+| Tones per symbol, each direction | 8,192 | 8,192 down, 8,192 up | bench `test=workload`, signoff-5 |
 | Throughput at FIFO depths 6, 8, 12 | no loss | 8,192 at each depth | `tests/depth/run.sh`, 7d0685f |
-| Setup at ss, 5% OCV, extracted | WNS >= 0 | +0.140 ns | signoff-3 |
-| Hold at ss and ff, extracted | >= 0 | +0.061 ns (ff) | signoff-3 |
-| `clk_cfg` to `clk_core` setup with 0.75 ns uncertainty | >= 0 | +0.150 ns | run record signoff-3 |
-| Recovery at ss, every reset pin and domain | >= 0 | +3.271 ns (core), ports +14.534 to +16.258 ns; 1,693 pins, all timed | `make reset-timing`, signoff-3's parasitics |
-| Removal at ff, every reset pin and domain | >= 0 | +0.212 ns (port 2), core +0.326 ns | `make reset-timing`, signoff-3's parasitics |
-| Port rejoin after reset release | 3 symbol periods (4,968 core cycles) | 1,433 cycles (0.87 periods) on the RTL, 1,463 on the netlists | `test=clock_restart`, signoff-3 |
-| Core and configuration skew at ss / tt / ff | 0.6 ns | 0.515 / 0.294 / 0.208 ns | `make check-clock-tree`, eco-4 |
-| Core and configuration insertion at ss / tt / ff | 3.5 ns | 3.337 and 3.364 / 1.960 and 1.964 / 1.355 and 1.352 ns | `make check-clock-tree`, eco-4 |
-| Port skew at ss / tt / ff, worst port | 0.5 ns | 0.176 / 0.106 / 0.078 ns | `make check-clock-tree`, eco-4 |
-| Port insertion at ss / tt / ff, worst port | 3.0 ns | 1.843 / 1.046 / 0.721 ns | `make check-clock-tree`, eco-4 |
-| Cells | 37,000 planned | 39,220 synthesized; 51,493 placed in eco-4 without taps, fill and 6,999 diodes | signoff-3, eco-4 |
+| Setup at ss, 5% OCV, extracted | WNS >= 0 | +0.275 ns | signoff-5 |
+| Hold at ss, tt and ff, extracted | >= 0 | +0.060 ns (ff) | signoff-5 |
+| `clk_cfg` to `clk_core` setup with 0.75 ns uncertainty | >= 0 | +0.793 ns | run record signoff-5 |
+| Recovery at ss, every reset pin and domain | >= 0 | +3.805 ns (core), ports +15.635 to +16.107 ns; 1,693 pins, all timed | `make reset-timing`, signoff-5's parasitics |
+| Removal at ff, every reset pin and domain | >= 0 | +0.171 ns (port 2), core +0.341 ns | `make reset-timing`, signoff-5's parasitics |
+| Port rejoin after reset release | 3 symbol periods (4,968 core cycles) | 1,433 cycles (0.87 periods) on the RTL, 1,463 on the netlists | `test=clock_restart`, signoff-5 |
+| Core and configuration skew at ss / tt / ff | 0.6 ns | 0.560 / 0.340 / 0.246 ns | `make check-clock-tree`, eco-6 |
+| Core and configuration insertion at ss / tt / ff | 3.5 ns | 3.366 and 3.191 / 1.954 and 1.853 / 1.343 and 1.274 ns | `make check-clock-tree`, eco-6 |
+| Port skew at ss / tt / ff, worst port | 0.5 ns | 0.237 / 0.136 / 0.094 ns | `make check-clock-tree`, eco-6 |
+| Port insertion at ss / tt / ff, worst port | 3.0 ns | 1.848 / 1.056 / 0.726 ns | `make check-clock-tree`, eco-6 |
+| Cells | 37,000 planned | 39,220 synthesized; 58,169 placed in eco-6 without taps and fill, 7,017 of them diodes | signoff-5, `make cell-breakdown` |
 | FIFO depth | 6 to 12, nearest the planned size | 6 | `scripts/unit_cells.sh`, 4f7399a |
-| Outline | 2:1 rectangle from 46% starting utilization | 3,672 x 1,836 um, aspect 2.000, 45.9% starting, 49.5% placed | `check_floorplan.tcl`, eco-4 |
-| Pin edges | vectoring north, ports south, AXI, strobe and resets west | 1,253 pins on their sides | `check_floorplan.tcl`, eco-4 |
-| Layers | signals met1 to met5, grid met4 and met5 | signals met1 to met5; grid met4 and met5 with met1 rails | `check_floorplan.tcl`, eco-4 |
+| Outline | 2:1 rectangle from 46% starting utilization | 3,672 x 1,836 um, aspect 2.000, 45.9% starting, 49.6% placed | `check_floorplan.tcl`, eco-6 |
+| Pin edges | vectoring north, ports south, AXI, strobe and resets west | 1,253 pins on their sides | `check_floorplan.tcl`, eco-6 |
+| Layers | signals met1 to met5, grid met4 and met5 | signals met1 to met5; grid met4 and met5 with met1 rails | `check_floorplan.tcl`, eco-6 |
 | Global route | no overflow | 0 before and after repair | route-3 |
-| Static IR drop per rail, 5 mW per SRAM | 3% | passes (sign-off `ir`) | signoff-3 |
-| Power, workload at 79.488 MHz | | 166.3 mW | signoff-3 |
-| DRC, LVS, routing | clean | clean (density not checked) | signoff-3 |
-| Antenna | clean | clean | signoff-3 |
-| Slew at ss / tt / ff | 0.75 ns | 32 / 19 / 16 pins over, worst 2.89 ns | signoff-3 |
-| Capacitance | cell limits | 1 pin over (SRAM output, 31.1 fF against 27.6) | signoff-3 |
+| Static IR drop per rail, 5 mW per SRAM | 3% | 0.046% (0.827 mV, VSS), estimate | signoff-5 |
+| Power, workload at 79.488 MHz | | 166.1 mW (macros 91.4 mW, estimate) | signoff-5 |
+| DRC, LVS, routing | clean | clean (density not checked) | signoff-5 |
+| Antenna | clean | clean | signoff-5 |
+| Slew at ss / tt / ff | 0.75 ns | 1 / 0 / 0 pins over, 0.827 ns | signoff-5 |
+| Capacitance | cell limits | 1 pin over (SRAM output, 27.77 fF against 27.56) | signoff-5 |
 
 ## Running
 
@@ -84,13 +100,24 @@ The whole build and sign-off, from a clean checkout:
     make signoff
 
 It runs the flow to GDS (`make final`: clock trees, global route, detailed
-route, the ECO stage, filler cells and `flow/gds.sh`, about four hours on 8
-threads), then our own checks on the final database (floorplan and routing
-layers, scan shift simulation, skew and insertion delay at ss, tt and ff,
-four-state check, the bench cases), the hand-off views and their check, the
-whole `signoff run` (recorded in `runs/signoff.csv`), and the reset timing
-and cell count reports. It fails if any of them fails; the open items are in
-`signoff/pending`.
+route, the ECO stage, filler cells and `flow/gds.sh`), then our own checks on
+the final database (floorplan and routing layers, scan shift simulation, skew
+and insertion delay at ss, tt and ff, four-state check, the bench cases), the
+hand-off views and their check, the whole `signoff run` (recorded in
+`runs/signoff.csv`), and the reset timing and cell count reports. It fails if
+any of them fails; the open items are in `signoff/pending`.
+
+From an empty build folder this takes longer than one working session on 8
+threads: about 40 minutes to detailed placement, 2 minutes for the clock
+trees, 9 for the global route, 28 to 68 for the detailed route (run record
+route-3), 3 hours 50 minutes for the ECO stage (eco-6), about 20 minutes for
+our checks and the views, and 50 for the sign-off run (signoff-5). Every
+stage writes its database and a content key of its inputs into
+`build/flow/`, so `make signoff` run again restarts at the first stage whose
+inputs changed or whose database is missing; signoff-5 restarted at the ECO
+stage that way. The ECO stage is one session because its repair passes route
+only the changed nets, which works only in the session that holds the route
+(run records eco-1 and eco-4).
 
 Other targets: `make bench` (every bench run, including `read_end`, which
 the sign-off bench cannot hold, since it takes 12 runs at most), `make
@@ -134,14 +161,13 @@ uses ImageMagick's `convert`.
 
 ## State
 
-The design is **not signed off**. The whole sign-off run on the database of
-the ECO trial eco-4 (signoff-3, repeated as signoff-4) passes bench,
+The design is **not signed off**. The whole sign-off run signoff-5, on the
+database of eco-6 that `make signoff` built at commit d300c8d, passes bench,
 gate-level simulation, equivalence, RTL rules, coverage, mutants, placement,
 macros, power grid, power, IR drop, clocks, parasitics, corners, SDC,
 constraints and exceptions, structure, crossings, slack, routing, antenna,
-DRC and LVS. Electrical stays open: 32 pins over the slew limit at ss and one
-SRAM output over its capacitance limit, on long routed nets. Every miss is in
-`signoff/pending`.
+DRC, LVS and the rebuilt views (29 checks). Electrical stays open, on two
+pins; both are in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at its last change, 4c88ce0; the later
 change to `tdf_port_engine.sv` is inside a simulation-only block. A later RTL
@@ -150,45 +176,45 @@ its commit. The outline is 3,672 x 1,836 um (die area 6,741,792 um2), a 2:1
 rectangle from 45.9% starting utilization of the synthesized netlist with the
 macros.
 
-**Closure this round.**
+**Closed.** Function (bench, gate-level simulation, equivalence, coverage),
+timing in both modes at every corner including `clk_cfg` into `clk_core` at
+0.75 ns (+0.793 ns) and recovery and removal in every reset domain, the clock
+tree targets, the floorplan targets, global route without overflow, DRC, LVS,
+antenna, IR drop and the views.
 
-- Constraints: paths from `clk_cfg` into `clk_core` now carry the
-  configuration clock's 0.75 ns setup uncertainty. On eco-3 the worst such
-  path went from +0.171 ns to -0.199 ns; the ECO's repair closed it, and it
-  stands at +0.150 ns in signoff-3.
-- The ECO stage puts a buffer at every SRAM input whose net runs far, and
-  after its route it repairs on its own extraction and routes the changed
-  nets again in the same session (eco-4: 151, 38, 32, 32 slew pins after
-  each pass). The antenna rule now passes; no SRAM net breaks it.
-- The repair left eight long nets that its Steiner estimate judged within the
-  limit. The stage now cuts such nets with `buf_8` repeaters every 250 um
-  and buffers an SRAM output that misses its capacitance limit (commit
-  1c8bf64), and its antenna rounds allow congestion (d0e2c5b). In eco-5, the
-  stage's first run with them, the first pass took the slew misses from 141
-  to 14 pins (eco-4: 151 to 38); the run did not reach its end (below).
-- Global placement holds the scan flops' enable pins aside and repairs the
-  scan enable after it (run record gpl-2): 925 s on 8 threads, against
-  1,296 to 1,570 s.
+**Closure of electrical, three attempts.**
+
+- eco-4: repair on the ECO's own route extraction, with the changed nets
+  routed again in the same session: 151 slew pins to 32.
+- eco-5: `buf_8` repeaters every 250 um on each long net still over the
+  limit: 141 to 14 after one pass (stopped by the end of its session).
+- eco-6: repeaters counted from the net's extracted wire as well as its
+  length, the first one beside a logic-gate driver, five passes: 141, 21, 2,
+  1, 1, 1 pins after each pass; signoff-5 finds 1 slew pin at ss (none at tt
+  and ff) and 1 capacitance pin.
 
 Open, each with its figure:
 
-- `make signoff` from an empty build folder at 50de9b1 built every stage
-  through detailed route (route-3: no global-route overflow, 2 router
-  violations left to the ECO) and ran its ECO stage into the second repair
-  pass (eco-5: after the first pass, 14 slew pins, 1 capacitance miss, setup
-  +0.327 ns and hold +0.047 ns on the stage's own extraction). The session
-  ended before the stage wrote its database, so no sign-off run has judged
-  this flow's output, and the README's layout figures still come from eco-4 on
-  route-1. On a shared machine the flow ran from global placement (about five
-  hours) and had not left the ECO stage (detailed route 68 minutes, the ECO's
-  full route and first antenna round 102 minutes): with the checks and the
-  sign-off run after it, longer than a session allows.
-- Electrical, in signoff-4 on eco-4: 32 slew pins at ss (worst 2.89 ns at
-  `channel_repeater_50/A`), 19 at tt, 16 at ff; `g_port[2].u_bank_odd`
-  `dout1[0]` at 31.1 fF against 27.6.
-- The placed cell count is about 51,500 against the planned 37,000, with the
-  FIFO depth at its lower limit. The plan breaks it down by origin.
-- Mutants: the last recorded draw (signoff-4) runs the twelve sign-off bench
+- Slew: `long_net_repeater26015/A` at 0.827 ns against 0.75 at ss
+  (signoff-5), the last piece of a repeater chain that crosses the SRAM of
+  bank (1, odd): its repeaters sit on the straight line from driver to load,
+  so the ones inside the macro were legalized to its edges and one piece
+  spans the macro's 416 um height. Next: a repeater path round the macro
+  through the column channel (run record eco-6).
+- Capacitance: `g_port[2].u_bank_odd` SRAM `dout1[13]` at 27.77 fF against
+  27.56 at ss (signoff-5). The ECO stage's loop counted misses with a timer
+  call that returned 0 although its own report lists this pin, so no pass
+  buffered the SRAM output (run record signoff-5). Next: count from the
+  report that the stage already parses.
+- `make signoff` from an empty build folder takes longer than a session (see
+  "Running"); signoff-5 restarted from the saved stages of the run at
+  50de9b1, whose keys are the same. Its own `make signoff` ended with an
+  error in `make cell-breakdown`, which had no class for the ECO's long-net
+  repeaters; the script now classes them and passes on that database.
+- The placed cell count is 58,169 against the planned 37,000 (7,017 of them
+  antenna diodes), with the FIFO depth at its lower limit. The plan breaks it
+  down by origin.
+- Mutants: the last recorded draw (signoff-5) runs the twelve sign-off bench
   runs and leaves two survivors. The first removes the reset of the RMC
   buffer's read arbiter pointer (`read_first_q`). The pointer decides only
   which downstream lane gets its RMC word first when two or more lanes ask in
@@ -209,10 +235,11 @@ Open, each with its figure:
   far below. A lag of 480 pairs reaches a hold-off of 212 and fails the run.
   Every run passes from a zero and from an all-ones start
   (`BENCH_PLUSARGS=+verilator+rand+reset+1 tb/build.sh`).
-- The ECO stage takes about two hours, most of it in its full route; run
-  record eco-4 says why its first route is a full one.
-- CI takes about 30 minutes against an aim of 20. Global placement now holds
+- CI takes about 30 minutes against an aim of 20. Global placement holds
   the scan enable aside (run record gpl-2) and takes 15 minutes, most of it
-  in the placer's first timing-driven repair.
+  in the placer's first timing-driven repair; CI keeps detailed placement,
+  since the supply check needs legal rows. A change to global placement
+  would change every later stage's key, so it was not made while the
+  recorded flow ran.
 - Metal fill is not drawn, and the density rules are not checked; they are
   left to the chip (integration notes).
