@@ -51,3 +51,5 @@ the runs that decided something.
   and removal by reset domain.
 * ``signoff-5.rst``: ``make signoff`` on eco-6, the whole sign-off run on
   it, the clock-crossing path and recovery and removal by reset domain.
+* ``release-1.rst``: the release run of 1.0, which fails on the two
+  electrical pins.

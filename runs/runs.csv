@@ -25,3 +25,4 @@ route-3,2026-12-24,50de9b1,make signoff from an empty build folder through detai
 eco-5,2026-12-24,50de9b1,ECO stage of make signoff with long-net repeaters; stopped in pass 2 (figures after pass 1 on the stage's own extraction: 14 slew pins),0.327,0.00,0.047,,,6624661,
 eco-6,2026-12-24,d300c8d,ECO stage of make signoff with repeaters counted from the routed wire; five passes; 1 slew pin left (stage's own extraction),0.320,0.00,0.048,,0,6624661,
 signoff-5,2026-12-24,d300c8d,whole sign-off run in make signoff on eco-6 (SIGNOFF OPEN on electrical only: 1 slew pin and 1 capacitance pin; 29 passed),0.275,0.000,0.060,,0,6624661,58169
+release-1,2026-12-24,9129f8b,release run (--release) on eco-6 (SIGNOFF FAIL: electrical, 1 slew and 1 capacitance pin; 30 passed),0.275,0.000,0.060,,0,6624661,58169

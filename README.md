@@ -29,8 +29,9 @@ views (`make views`: GDS, abstract LEF, Liberty models for func and shift at
 ss, tt and ff, netlists, SPEF and SDC; the LEF and the models are committed
 in `views/`, built from eco-6's database), the integration notes
 (*Screechowl-TDF integration notes*) and the run records. The release run
-(`signoff run signoff/screechowl_tdf.toml --release`, run record release-1)
-does not pass, because electrical is open: **1.0 is not signed off**. Three
+(`signoff run signoff/screechowl_tdf.toml --release`, run record release-1,
+at commit 9129f8b) ends SIGNOFF FAIL with 30 checks passed, because a release
+allows nothing open and electrical is: **1.0 is not signed off**. Three
 attempts on the slew misses (eco-4, eco-5, eco-6) took them from 201 pins to
 one; the two misses left are in `signoff/pending` with their causes and the
 next fix for each.
