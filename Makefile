@@ -98,6 +98,9 @@ signoff: final
 	$(MAKE) THREADS=$(THREADS) views check-views || status=1; \
 	signoff run signoff/screechowl_tdf.toml -j 4 --record || status=1; \
 	$(MAKE) THREADS=$(THREADS) reset-timing || status=1; \
+	$(MAKE) THREADS=$(THREADS) scan-enable-timing || status=1; \
+	$(MAKE) THREADS=$(THREADS) worst-paths || status=1; \
+	$(MAKE) THREADS=$(THREADS) power-breakdown || status=1; \
 	$(MAKE) THREADS=$(THREADS) cell-breakdown || status=1; \
 	exit $$status
 
@@ -105,7 +108,7 @@ signoff: final
 # the lock, the design description, every bench run, coverage and mutants. The flow half: the flow
 # through detailed placement, the floorplan targets and their failing cases, the flow checks and
 # their cases, the four-state check, the scan shift simulation on the placed netlist, and the early
-# sign-off run on the placed database. CI fails if either half fails.
+# sign-off run on the placed database, the last three side by side. CI fails if either half fails.
 .PHONY: ci-tests ci-flow
 ci:
 	$(MAKE) -j 2 -Oline THREADS=$(THREADS) ci-tests ci-flow
@@ -115,6 +118,11 @@ ci-tests:
 	signoff run signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 ci-flow:
 	$(MAKE) THREADS=$(THREADS) place
-	$(MAKE) THREADS=$(THREADS) check-floorplan check-floorplan-cases check-flow four-state
+	$(MAKE) -j 3 -Oline THREADS=$(THREADS) ci-placed-checks ci-placed-shift ci-early
+.PHONY: ci-placed-checks ci-placed-shift ci-early
+ci-placed-checks:
+	$(MAKE) THREADS=$(THREADS) check-floorplan check-floorplan-cases check-flow four-state check-strap-ends
+ci-placed-shift:
 	$(MAKE) THREADS=$(THREADS) scan-shift SCAN_DB=build/flow/detail_place.odb
+ci-early:
 	signoff run signoff/screechowl_tdf.toml --early build/flow/detail_place.odb -j 4 --out build/signoff/early

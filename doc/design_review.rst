@@ -247,3 +247,79 @@ The review of the routed design (signoff-2) gave C1 to C6.
      - low
      - Rows from the closure run.
      - README targets table, from signoff-3
+
+The review of release 1.0 (signoff-6, release-3) gave D1 to D7. Release 1.0
+was rebuilt from commit e4c7dcf on a new machine for this work (run record
+rebuild-1): its ECO stage repeated eco-7's passes exactly, and the sign-off
+checks run on it repeated signoff-6's slack, power and IR figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The block is routed twice: the ECO stage removes every signal wire
+       and diode and routes again, so ``make signoff`` from an empty build
+       folder is longer than a session.
+     - high
+     - One detailed route. The detailed route stage runs the global route
+       again in its own session, routes once, and then runs the repair
+       passes (clock balance, diodes, repeaters, repair) on its own
+       extraction with incremental routes. SRAM input buffers go in at the
+       repair after placement, and the long-net repeaters round the SRAMs
+       at the global route stage. The ECO stage now only checks the routed
+       database and repairs it if it finds a miss.
+     - Open: run records groute-6, route-4 and route-5. ``make signoff``
+       from an empty build folder has not yet run as one command.
+   * - D2
+     - 7,012 antenna diodes from the repair on the global route's estimate
+       with a 30% margin.
+     - medium
+     - Jumpers to a higher layer on the global route, and diodes only
+       where a routed wire breaks the rule.
+     - Run records groute-6 and route-4: jumpers took the nets over the
+       rule on the global route from 1,485 to 523; after the route 713
+       nets broke the rule, and the first round put in 2,113 diodes.
+   * - D3
+     - 9,849 repair buffers, and a ``scan_en`` repair 46 levels deep.
+     - medium
+     - Repair 10% inside the limits instead of 20%, smaller leaf buffers in
+       the clock trees, and a ``scan_en`` tree built by position.
+     - Run records repair-1, gpl-3 and cts-3, and the cell breakdown by
+       origin in the plan.
+   * - D4
+     - ``scan_en`` is timed nowhere, so the tester has no figure for the
+       wait between ``scan_en`` and the capture edge.
+     - high
+     - ``make scan-enable-timing``: the worst arrival at ss on every scan
+       enable and clock gate test enable pin, bounded by half a shift
+       period; the integration notes give the capture edge.
+     - On release 1.0's database the check fails as it should: 23.733 ns
+       behind up to 46 buffers, so the first edge after ``scan_en``
+       changes may not capture (run record rebuild-1).
+       ``tests/cases/scan_enable_heavy_load.sdc`` fails as it should.
+   * - D5
+     - The IR drop figure feeds every met5 strap along its whole length,
+       while the chip reaches the straps only at their ends.
+     - medium
+     - The sign-off IR run is fed at both ends of every strap
+       (``signoff/strap_ends.toml``, written from the grid by ``make
+       strap-ends`` and compared in CI).
+     - Run record rebuild-1 gives release 1.0's drop both ways.
+   * - D6
+     - The sign-off records give no worst path.
+     - low
+     - ``make worst-paths``: the worst setup path at ss and hold path at ff
+       for each clock and port group in both modes.
+     - Run record rebuild-1 has release 1.0's table;
+       ``tests/cases/paths_false_port2.sdc`` fails as it should.
+   * - D7
+     - CI takes about 30 minutes.
+     - low
+     - The flow half runs its checks after placement side by side.
+     - Open: the CI time with this change has not been measured.

@@ -440,11 +440,14 @@ what their Liberty states plus the 5 mW, so these figures are estimates.
      - SRAMs of the four even banks, alike to 1 uV
      - 2.954% (53.17 mV)
 
-The check holds every met5 strap at its supply along its whole length. Since
-met5 is the kit's top metal and the block uses it, the chip can reach the
-straps only at their west and east ends. The drop along the straps from their
-ends into the block therefore falls in the chip's share, and it was not
-measured.
+The check of signoff-5 holds every met5 strap at its supply along its whole
+length. Since met5 is the kit's top metal and the block uses it, the chip can
+reach the straps only at their west and east ends. Fed at those ends alone
+(132 points on ``VDD`` and 134 on ``VSS``, ``signoff/strap_ends.toml``), the
+same database and power give 0.567% (10.2 mV) on ``VDD`` and 0.574% (10.3 mV)
+on ``VSS``, worst in the middle of the block (run record rebuild-1). That
+leaves the chip's grid 2.426% (43.7 mV) of the 3% up to the strap ends, and
+the sign-off configuration now feeds its IR check at the strap ends.
 
 Fill, density and keep-out
 --------------------------
@@ -485,7 +488,13 @@ from ``scan_in[k]`` to ``scan_out[k]``.
      - 663 each
 
 ``scan_en`` selects the scan inputs and is also the test enable of every clock
-gate. ``test_mode`` bypasses the reset synchronizers, so the tester drives every
+gate. Its tree reaches 10,312 pins, and its worst arrival at ss, with the
+port's sign-off driver, is what the tester must allow between changing
+``scan_en`` and the capture edge. On the database of release 1.0 it is 23.733
+ns, behind up to 46 buffers (run record rebuild-1). With ``scan_en`` changed
+20 ns after a clock edge, as every scan input is, the first edge after the
+change must not capture, and the second, 60 ns after the change, may.
+``make scan-enable-timing`` measures it on a database and fails above 20 ns. ``test_mode`` bypasses the reset synchronizers, so the tester drives every
 reset from its pin. In ``shift`` both are high and every clock pin runs at
 25 MHz with edges aligned. The tester drives ``scan_in`` and samples ``scan_out``
 20 ns, half the period, after the edge. In ``func`` both are held low.

@@ -211,10 +211,13 @@ foreach port {0 1 2 3} {
 
 # trees below the taps
 # The tree builder moves each tap to its sinks' centroid and puts its own root buffer beside it.
+# Leaf clusters get a clkbuf_8: with the builder's own choice, 1,309 of the tree's 1,335 cells were
+# clkbuf_16. On estimated wires the change saved 4,700 um2 and moved insertion and skew by 25 ps at most.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
   -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]
 
 # core leaves

@@ -1,25 +1,68 @@
-# Detailed route, antenna repair and filler cells
+# Detailed route, repair on the route's own extraction with incremental routes, and filler cells
 source flow/settings.tcl
 read_db build/flow/global_route.odb
+source flow/timing.tcl
+source flow/tree_constraints.tcl
+set_dont_use $dont_use
+set work build/flow/detail_route_work
+source flow/post_route.tcl
+source flow/stage_report.tcl
 
-# routing
+# layers, as in the global route stage
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set drc_report build/flow/reports/route_drc.rpt
-# The global route leaves nets straight across banks that block every vertical layer, and the shorts
-# there did not clear: a first route went from 36,088 violations to 2,518 in ten iterations and 40
-# minutes, and was then losing about 60 an iteration. The route stops after 12.
-set route_args [list -output_drc $drc_report -droute_end_iter 12 -verbose 1]
-detailed_route {*}$route_args
+foreach {layer adjustment} {met1 0.35 met2 0.35 met3 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Antennas left by the global route's repair are only reported: a round of diodes would route the
-# shorts' areas through every iteration again.
+# The global route is run again in this session. The incremental routes after the detailed route need
+# the router's own state: in a new session the detailed router stopped with DRT-1231 (run record eco-1).
+global_route -congestion_iterations 20 -allow_congestion -verbose
+
+# antennas before the route
+# Jumpers to a higher layer cost no cell, so they are the only repair on the global route. Diodes go
+# in after the detailed route, only where a routed wire breaks the rule: release 1.0 put 7,012 diodes
+# on the global route's estimate with a 30% margin, and only 184 of its routed nets then broke the rule.
+puts "detail_route: [check_antennas] antenna nets on the global route"
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -allow_congestion
+puts "detail_route: [check_antennas] antenna nets after jumpers"
+
+route_block route
+puts "detail_route: [rename_clashes] nets renamed"
+
+# clock balance and repair on the route's extraction, in the first pass
+# The balance is sourced at the top level, since its procedures share its variables.
+set balance_and_repair {
+  source flow/clock_balance.tcl
+  # The balance's changes to the tree need a new estimate under the extraction (EST-0104 otherwise).
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $work/$corner.spef
+  }
+  # Nets that the repair adds have no extracted parasitics, so setup keeps a margin for their wires.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+}
+
+# Five passes at most: in release 1.0's ECO stage a pass after the first changed only a few nets.
+repair_passes route 5 $balance_and_repair
 check_antennas -report_file build/flow/reports/antennas.rpt
 
 # filler cells
-# Metal fill is left out, since the sign-off decks do not read it.
+# Metal fill is left out, since the sign-off decks do not read it. The tie cells' padding served
+# legalization; a diode placed beside one broke it, so the check leaves the padding out and sign-off's
+# DRC judges the spacing.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
 report_design_area
-
 write_db build/flow/detail_route.odb
+
+# timing on the final route's parasitics
+extract build/flow/detail_route.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/$corner.spef
+}
+puts "detail_route: after, on extracted parasitics"
+stage_report detail_route

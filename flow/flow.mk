@@ -36,9 +36,10 @@ KEY_channels := flow/channels.tcl $(STAGE_SETTINGS)
 KEY_repair := flow/repair.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_place := flow/detail_place.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_cts := flow/cts.tcl flow/clock_trunk.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_global_route := flow/global_route.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_detail_route := flow/detail_route.tcl $(STAGE_SETTINGS)
-KEY_eco := flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_global_route := flow/global_route.tcl flow/repeaters.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_detail_route := flow/detail_route.tcl flow/post_route.tcl flow/repeaters.tcl flow/clock_balance.tcl flow/extract.tcl \
+  flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_eco := flow/eco.tcl flow/post_route.tcl flow/repeaters.tcl flow/extract.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_final := flow/final.tcl
 KEY_gds := flow/gds.sh flow/gds.py
 
@@ -126,3 +127,12 @@ picture: $(FLOW)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) IMAGE_DB=$< IMAGE_PNG=$(FLOW)/reports/routed.png \
 	  IMAGE_WIDTH=1400 $(OPENROAD) flow/image.tcl > $(FLOW)/logs/image_routed.log 2>&1
 	convert $(FLOW)/reports/routed.png -colors 128 PNG8:doc/images/routed.png
+
+# the sign-off IR run's feed points at the strap ends, written from the grid (strap-ends), and the
+# committed file compared with a fresh one (check-strap-ends)
+.PHONY: strap-ends check-strap-ends
+strap-ends: $(FLOW)/grid.odb
+	STRAP_DB=$< STRAP_TOML=signoff/strap_ends.toml $(OPENROAD) scripts/strap_ends.tcl
+check-strap-ends: $(FLOW)/grid.odb
+	STRAP_DB=$< STRAP_TOML=$(FLOW)/strap_ends.toml $(OPENROAD) scripts/strap_ends.tcl
+	cmp $(FLOW)/strap_ends.toml signoff/strap_ends.toml

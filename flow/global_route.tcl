@@ -1,4 +1,4 @@
-# Global route, timing repair on its parasitics, antenna repair
+# Global route, and repair on its parasitics
 source flow/settings.tcl
 read_db build/flow/cts.odb
 source flow/timing.tcl
@@ -113,21 +113,39 @@ global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# long nets round the SRAMs
+# Release 1.0's routes left long nets over the slew limit that the repair had passed on its estimate,
+# most of them round an SRAM. With the route's path known, a net whose pin reaches 80% of the limit,
+# whose route carries more than one repeater's piece of wire and whose path turns round an SRAM is cut
+# along that path. Other long nets stay with the repair.
+source flow/repeaters.tcl
+estimate_parasitics -global_routing
+set_max_transition 0.6 [current_design]
+set long_nets {}
+foreach net [electrical_nets] {
+  if {[[sta::find_net [$net getName]] wire_capacitance [sta::cmd_scene] max] <= $long_net_piece_cap} continue
+  set ends [net_ends $net]
+  if {[llength $ends] && [llength [detour [lindex $ends 0] [lindex $ends 1] 6]] > 2} {
+    lappend long_nets $net
+  }
+}
+set_max_transition 0.75 [current_design]
+puts "global_route: [long_net_repeaters $long_nets global_route] repeaters on [llength $long_nets] long nets"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -allow_congestion
 global_connect
 
-# antennas
-# The SRAM views carry a gate area on every input pin, so nets into the macros are judged too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-global_connect
-
-# The diodes' nets, rerouted round the overflow, broke the slew limit at 126 pins, so the electrical
-# repair runs once more.
+# The nets that the repair changed were routed again round the overflow, and some came out far
+# longer: after one round, channel repeater inputs had up to 2.75 ns of slew at ss and a setup path
+# missed by 0.17 ns. A second round repairs on the new route.
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion
 global_connect

@@ -46,8 +46,11 @@ set place_density 0.55
 set place_padding 1
 
 # repair
-set slew_margin 20
-set cap_margin 20
+# Repair aims 10% inside the slew and capacitance limits. Release 1.0 aimed 20% inside and placed 9,849
+# repair buffers; at 10% the repair after placement put in 881 fewer (5,902 for 6,783). The repair
+# passes after the detailed route take what the extraction then finds over the limits.
+set slew_margin 10
+set cap_margin 10
 
 # routing
 set min_routing_layer met1

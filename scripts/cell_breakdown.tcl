@@ -36,6 +36,7 @@ set classes [list \
   macros {$block_master} \
   port_buffers {[regexp {^(input|output)\d+$} $name] && [regexp $buffer_masters $master]} \
   scan_input_buffers {[regexp {^scan_in_buffer_\d+$} $name] && [regexp $buffer_masters $master]} \
+  scan_enable_tree {[regexp {^scan_enable_buffer_\d+$} $name] && [regexp $buffer_masters $master]} \
   channel_repeaters {[regexp {^channel_repeater_\d+$} $name] && [regexp $buffer_masters $master]} \
   repair_buffers {[regexp {^(place|wire|load_slew|rebuffer|split|max_length|max_cap)\d+$} $name] && [regexp $buffer_masters $master]} \
   eco_buffers {[regexp {^(sram_input_buffer|antenna_repeater|long_net_repeater)\d*$} $name] && [regexp $buffer_masters $master]} \
@@ -46,7 +47,7 @@ set classes [list \
   taps {[string match sky130_fd_sc_hd__tapvpwrvgnd_* $master]} \
   fill {[regexp {^sky130_fd_sc_hd__(fill|decap)_\d+$} $master]} \
 ]
-set standard_classes {synthesized port_buffers scan_input_buffers channel_repeaters repair_buffers eco_buffers
+set standard_classes {synthesized port_buffers scan_input_buffers scan_enable_tree channel_repeaters repair_buffers eco_buffers
   hold_buffers clock_tree tie_cells antenna_diodes}
 foreach {class test} $classes {
   set count($class) 0
@@ -147,7 +148,7 @@ puts "clock gates among the synthesized cells: $gates"
 # Each tree is walked up through port, repair and hold buffers to the first other driver, whose net
 # is the one that was repaired.
 set added {}
-foreach class {port_buffers repair_buffers eco_buffers hold_buffers} {
+foreach class {port_buffers scan_enable_tree repair_buffers eco_buffers hold_buffers} {
   foreach inst $members($class) {
     dict set added $inst $class
   }
@@ -186,6 +187,16 @@ proc tree_loads {net} {
     }
   }
   return $loads
+}
+
+# repair buffers by the move that added them, which the repair writes into the name
+set moves {}
+foreach inst $members(repair_buffers) {
+  regexp {^([a-z_]+)\d+$} [$inst getName] -> move
+  dict incr moves $move
+}
+foreach {move buffers} [lsort -integer -stride 2 -index 1 -decreasing $moves] {
+  puts "repair buffers from $move: $buffers"
 }
 
 set roots {}

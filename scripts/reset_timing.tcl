@@ -1,30 +1,5 @@
 # Recovery and removal by reset domain, for one mode and corner
 
-set failures 0
-proc result {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "PASS  $name $detail"
-  } else {
-    puts "FAIL  $name $detail"
-    incr failures
-  }
-}
-
-proc finish {} {
-  global failures mode corner
-  if {$failures} {
-    puts "reset_timing $mode $corner: $failures failed"
-    exit 1
-  }
-  puts "reset_timing $mode $corner: all passed"
-  exit 0
-}
-
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
-
 proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
@@ -33,72 +8,18 @@ proc microns {dbu} {
   return [format %.1f [ord::dbu_to_microns $dbu]]
 }
 
-# inputs, as the sign-off run reads them
+source scripts/signoff_session.tcl
 set mode [setting RESET_MODE ""]
 set corner [setting RESET_CORNER ""]
 set database [setting RESET_DB build/flow/final.odb]
 set parasitics [setting RESET_SPEF_DIR build/signoff/screechowl_tdf/parasitics]
-set extra_sdc [setting RESET_EXTRA_SDC ""]
-set roles {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
-if {$mode ni {func shift} || ![dict exists $roles $corner]} {
-  result inputs 0 "RESET_MODE '$mode' and RESET_CORNER '$corner' name no sign-off mode and corner"
-  finish
-}
-set spef $parasitics/$corner.spef
-set libraries [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
-# The SRAMs have a typical view only, which the SDC derates.
-foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
-  lappend libraries $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${macro}_TT_1p8V_25C.lib
-}
-set constraints [list constraints/$mode.sdc constraints/screechowl_tdf.sdc]
-if {$extra_sdc ne ""} {
-  lappend constraints $extra_sdc
-}
-foreach file [concat $libraries [list $database $spef] $constraints] {
-  if {![file readable $file]} {
-    result inputs 0 "cannot read $file"
-    finish
-  }
-}
-
-proc read_parasitics {spef} {
-  set stream [open $spef]
-  set divider /
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S+)} $line -> divider]} break
-  }
-  close $stream
-  sta::set_path_divider $divider
-  read_spef $spef
-  sta::set_path_divider /
-}
-
-suppress_message STA 1212
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $database
-read_parasitics $spef
-
-# constraints
-set ::SIGNOFF_MODE $mode
-set ::SIGNOFF_CORNER $corner
-set ::SIGNOFF_ROLE [dict get $roles $corner]
-set ::clock_tree_built 1
-foreach file $constraints {
-  read_sdc $file
-}
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
+set title "reset_timing $mode $corner"
+if {![load_session $mode $corner $database $parasitics [setting RESET_EXTRA_SDC ""]]} {
+  finish $title
 }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
-# The SDC asks for clock arrivals, after which a net keeps its reduced model until the SPEF is read again.
-read_parasitics $spef
-puts "reset_timing: mode $mode, corner $corner, database $database, parasitics $spef"
-puts "reset_timing: constraints [join $constraints {, }]"
+puts "reset_timing: mode $mode, corner $corner, database $database, parasitics $parasitics/$corner.spef"
 
 # reset pins
 # A pin is a reset pin when its cell has recovery or removal arcs on it, and the clock pin of
@@ -393,4 +314,4 @@ foreach domain [dict keys $domains] {
     -fields {slew cap fanout} -digits 3
 }
 
-finish
+finish $title

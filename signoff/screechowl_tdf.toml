@@ -1,5 +1,5 @@
 # Screechowl-TDF sign-off configuration
-include = "signoff/screechowl_tdf.limits.toml"
+include = ["signoff/screechowl_tdf.limits.toml", "signoff/strap_ends.toml"]
 design = "design.json"
 # A flat 55,000-cell layout of 6.7 mm2: every tool gets three times its usual time-out.
 patience = 3

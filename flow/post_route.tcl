@@ -1,0 +1,219 @@
+# Repair on a routed block's own extraction, with incremental routes of the changed nets, sourced by the
+# detailed route and ECO stages after read_db and the constraints; $work is the stage's scratch folder
+source flow/repeaters.tcl
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+file mkdir $work build/flow/reports
+
+# Parasitics of the routed database, max rules for the slow corner and min for the fast one, each in
+# a session of its own.
+proc extract {db} {
+  global work threads
+  foreach {corner rules} {slow max fast min} {
+    exec env EXTRACT_DB=$db EXTRACT_RULES=$rules EXTRACT_SPEF=$work/$corner.spef \
+      openroad -no_init -threads $threads -exit flow/extract.tcl >& $work/extract_$corner.log
+  }
+}
+
+# The trunk's buffers and their output nets share names (cfg_center), which SPEF cannot tell apart, so
+# such a net takes a suffix. Names change, no wire does.
+proc rename_clashes {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# The repair reads a placement estimate with the extraction over it, so that nets which it adds or
+# changes are estimated from their pins. Without it they had no wire at all: a first ECO run put
+# clkbuf_1 repeaters on long nets, which after routing had 2.8 ns of slew and cost 2 ns of setup (run
+# record eco-1).
+proc load_extraction {db} {
+  global work
+  write_db $db
+  extract $db
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $work/$corner.spef
+  }
+}
+
+# Cells that kept their master and place stay where they are; new and resized cells are legalized
+# round them.
+proc legalize {masters} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc pin_counts {} {
+  set counts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set counts [$net getName] [llength [$net getITerms]]
+  }
+  return $counts
+}
+
+# signal nets with a new, moved or resized cell on them, or a pin more or less
+proc changed_nets {state counts} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $state $name]} {
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {[dict get $state $name] eq $now} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $counts $name] || [dict get $counts $name] != [llength [$net getITerms]]} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
+
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { incr count }
+  }
+  return $count
+}
+
+# Each detailed route after a change runs the router's passes over much of the block again (26,249
+# violations at its first iteration after 2,113 diodes, and 30 minutes), so every change of a pass
+# goes in before one route.
+proc route_block {tag} {
+  detailed_route -output_drc build/flow/reports/${tag}_drc.rpt -droute_end_iter 20 -verbose 1
+}
+
+# The changed nets lose their wires and are routed again, global route first. Returns their number.
+proc reroute {state counts tag} {
+  set changed [changed_nets $state $counts]
+  if {![llength $changed]} {
+    global_route -end_incremental
+    return 0
+  }
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$tag: [llength $changed] nets routed again"
+  global_route -end_incremental -congestion_iterations 20 -allow_congestion
+  global_connect
+  route_block $tag
+  return [llength $changed]
+}
+
+proc cell_masters {state} {
+  set masters [dict create]
+  dict for {name cell} $state {
+    dict set masters $name [lindex $cell 0]
+  }
+  return $masters
+}
+
+# repair passes on the route's own parasitics
+# Each pass extracts the routed block and counts slew, capacitance and antenna misses. Diodes go where a
+# routed wire breaks the antenna rule, and a net that still breaks it after its diodes gets a repeater.
+# Long nets over a limit get repeaters along their path, and the repair takes the rest. The changed
+# nets are then routed again in the same session: a detailed route of changed nets in a new session
+# stopped with DRT-1231 on unchanged pins (run record eco-1). The first pass runs $first as well, and
+# always runs.
+proc repair_passes {tag passes first} {
+  global work
+  set diode_nets [dict create]
+  for {set pass 0} {1} {incr pass} {
+    load_extraction $work/pass_$pass.odb
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses [expr {[sta::max_capacitance_violation_count] + [llength [sram_output_nets]]}]
+    set antennas [antenna_nets $work/antennas_$pass.rpt]
+    puts "$tag: pass $pass on the route's parasitics: $slew_misses slew, $cap_misses capacitance,\
+      [llength $antennas] antenna nets, setup [format %.3f [worst_slack -max]],\
+      hold [format %.3f [worst_slack -min]], [diode_count] diodes"
+    if {$pass == $passes || ($pass > 0 || $first eq "") && $slew_misses + $cap_misses + [llength $antennas] == 0} break
+
+    set state [cell_state]
+    set counts [pin_counts]
+    set again {}
+    foreach name $antennas {
+      if {[dict exists $diode_nets $name]} { lappend again $name } else { dict set diode_nets $name 1 }
+    }
+    if {[llength $antennas] > [llength $again]} {
+      set before [diode_count]
+      repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
+      global_connect
+      puts "$tag: pass $pass, [expr {[diode_count] - $before}] diodes, [diode_count] in all"
+    }
+    global_route -start_incremental
+    antenna_repeaters $again $tag
+    if {$pass == 0 && $first ne ""} {
+      uplevel #0 $first
+    } else {
+      long_net_repeaters [electrical_nets] $tag
+      repair_design -slew_margin 20 -cap_margin 20
+      if {[worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin 0.05
+      }
+      if {[worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin 0.02
+      }
+    }
+    legalize [cell_masters $state]
+    puts "$tag: pass $pass, [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $state]}] cells more"
+    if {![reroute $state $counts $tag]} {
+      puts "$tag: pass $pass changes nothing"
+      break
+    }
+  }
+}

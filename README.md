@@ -37,6 +37,45 @@ before that run had recorded its figures and failed only its record check;
 release-1, at 9129f8b on eco-6, failed on the two electrical pins that eco-7
 fixed.
 
+## Release 1.1 (in progress)
+
+Release 1.1 recovers area and power through the flow, with the RTL,
+constraints and limits of release 1.0, and builds the block with one
+detailed route. Its flow is in this commit and has run through the detailed
+route stage; no sign-off run has judged it yet, so release 1.0 stays the
+released design. Release 1.0 is rebuilt from commit e4c7dcf: run record
+rebuild-1 did so and repeated eco-7's passes and signoff-6's slack, power
+and IR figures exactly.
+
+| Target | Bar | Release 1.0 | Release 1.1 so far |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | not run |
+| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route, before diodes and the repair passes (groute-6) |
+| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | not measured |
+| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not run as one command |
+| CI | 20 minutes | about 26 minutes (1,559 s) | not measured |
+
+Changes so far, each with its run record:
+
+- One detailed route (route-5): the detailed route stage routes once and
+  repairs on its own extraction with incremental routes; the ECO stage only
+  checks the routed database.
+- Antennas (groute-6): jumpers on the global route, diodes only where a
+  routed wire breaks the rule, no ratio margin.
+- Repair (repair-1): 10% inside the slew and capacitance limits instead of
+  20%; SRAM input buffers in the repair after placement.
+- Long nets (groute-6): repeaters along paths round the SRAMs at the global
+  route stage, each taking only the loads beyond it.
+- Clock trees (cts-3): `clkbuf_8` leaf buffers instead of `clkbuf_16`.
+- Scan enable (gpl-3): a tree built by position, with its worst arrival
+  checked by `make scan-enable-timing`.
+- Sign-off IR fed at the strap ends (rebuild-1), and worst paths and power
+  by cell origin in `make signoff` (rebuild-1).
+
+Tried and dropped: virtual placer repairs (gpl-3), early sizing,
+gain-based buffering, removing the buffers that shorten no wire, and power
+recovery (repair-1).
+
 ## Targets
 
 Figures come from the runs named: eco-7 is the ECO stage of `make signoff`
@@ -82,45 +121,57 @@ It runs two halves side by side. The simulation half: the cyclic Gray
 pointer test at every FIFO depth from 6 to 12; the workload and turnaround
 runs at depths 6, 8 and 12; `signoff run signoff/screechowl_tdf.toml --only
 lock,design,bench,coverage,mutants` (about 10 minutes together). The flow
-half: the flow from ORFS synthesis through detailed placement (`make place`,
-about 19 minutes on 8 threads); the floorplan target check and its three
-failing cases; the flow check (unconstrained endpoints, macro legality,
+half: the flow from ORFS synthesis through detailed placement (`make place`),
+then three branches side by side: the floorplan target check and its three
+failing cases, the flow check (unconstrained endpoints, macro legality,
 supply pins, power grid, no AXI input-to-output path) and its three failing
-cases; the four-state check in Icarus on the synthesized netlist and its
-failing case; the scan shift simulation through all 16 chains on the placed
-netlist and its failing case; and `signoff run --early` on the placed
-database (about 9 minutes for these checks). CI fails if any of them fails.
+cases, the four-state check in Icarus on the synthesized netlist and its
+failing case, and the comparison of `signoff/strap_ends.toml` with a fresh
+one; the scan shift simulation through all 16 chains on the placed netlist
+and its failing case; and `signoff run --early` on the placed database. CI
+fails if any of them fails.
 
 CI does not run the flow past detailed placement. The supply connectivity
 check needs legal cell rows, so CI keeps detailed placement (about 100 s
-beyond global placement). Global placement takes 15 minutes of it on 8
-threads; run records gpl-1 and gpl-2 say where the time goes. Everything
-after detailed placement runs in `make signoff` only.
+beyond global placement). Global placement took 8 minutes on 8 threads on
+the machine of run record gpl-3, and 15 minutes on the one of gpl-2, most of
+it in the placer's timing-driven repairs. Everything after detailed
+placement runs in `make signoff` only.
 
 The whole build and sign-off, from a clean checkout:
 
     make signoff
 
-It runs the flow to GDS (`make final`: clock trees, global route, detailed
-route, the ECO stage, filler cells and `flow/gds.sh`), then our own checks on
-the final database (floorplan and routing layers, scan shift simulation, skew
-and insertion delay at ss, tt and ff, four-state check, the bench cases), the
-hand-off views and their check, the whole `signoff run` (recorded in
-`runs/signoff.csv`), and the reset timing and cell count reports. It fails if
-any of them fails; the open items are in `signoff/pending`.
+It runs the flow to GDS (`make final`: clock trees, global route, the
+detailed route stage, the ECO stage, and `flow/gds.sh`), then our own checks
+on the final database (floorplan and routing layers, scan shift simulation,
+skew and insertion delay at ss, tt and ff, four-state check, the bench cases),
+the hand-off views and their check, the whole `signoff run` (recorded in
+`runs/signoff.csv`), and then the reports that read that run's parasitics and
+power: reset timing, the `scan_en` arrival, the worst paths, power by cell
+origin and the cell count. It fails if any of them fails; the open items are
+in `signoff/pending`.
 
-From an empty build folder this takes longer than one working session on 8
-threads: about 40 minutes to detailed placement, 2 minutes for the clock
-trees, 9 for the global route, 28 to 68 for the detailed route (run record
-route-3), 3 to 4 hours for the ECO stage (3 hours 2 minutes in eco-7, 3 hours
-50 minutes in eco-6), about 20 minutes for our checks and the views, and 50
-for the sign-off run (signoff-6). Every
-stage writes its database and a content key of its inputs into
+The block is routed once. The detailed route stage runs the global route
+again in its own session, puts jumpers where the global route breaks the
+antenna rule, routes in full, and then runs up to five repair passes on its
+own extraction: the first balances the clock trees, and every pass puts
+diodes where a routed wire breaks the antenna rule, repeaters on long nets
+and the repair's buffers where the extraction finds a miss, and routes only
+the changed nets again in the same session (a detailed route of changed nets
+in a new session stopped with DRT-1231, run record eco-1). The ECO stage that
+follows is for a late change on the routed database: it extracts the routed
+block and, if it finds a slew, capacitance, antenna or slack miss, runs the
+same passes; on a clean database it passes it through unchanged.
+
+Every stage writes its database and a content key of its inputs into
 `build/flow/`, so `make signoff` run again restarts at the first stage whose
-inputs changed or whose database is missing; eco-7 restarted at the ECO
-stage that way. The ECO stage is one session because its repair passes route
-only the changed nets, which works only in the session that holds the route
-(run records eco-1 and eco-4).
+inputs changed or whose database is missing. On this flow the stages took
+about 8 minutes for global placement, 1 for the clock trees, 7 for the
+global route and 35 for the first detailed route (run records gpl-3, cts-3,
+groute-6 and route-5); the repair passes are in route-5. Release 1.0's flow
+(commit e4c7dcf) routed the block twice and took longer than a session;
+run record rebuild-1 gives its stage times.
 
 Other targets: `make bench` (every bench run, including `read_end`, which
 the sign-off bench cannot hold, since it takes 12 runs at most), `make
@@ -164,8 +215,9 @@ uses ImageMagick's `convert`.
 
 ## State
 
-The design is **signed off** at this level. The whole sign-off run
-signoff-6 (`signoff run signoff/screechowl_tdf.toml -j 4 --record`, at commit
+Release 1.0 is **signed off** at this level; the flow in this commit is
+release 1.1's, which no sign-off run has judged yet (see "Release 1.1"). The
+whole sign-off run signoff-6 (`signoff run signoff/screechowl_tdf.toml -j 4 --record`, at commit
 fe4034f) ends SIGNOFF PASS with 30 checks passed: bench, gate-level
 simulation, equivalence, RTL rules, coverage, mutants, placement, macros,
 power grid, power, IR drop, clocks, parasitics, corners, electrical, SDC,
@@ -213,10 +265,9 @@ global route without overflow, DRC, LVS, antenna, IR drop and the views.
 
 Open, each with its figure:
 
-- `make signoff` from an empty build folder takes longer than a session (see
-  "Running"); eco-7 restarted from the saved stages of the run at 50de9b1,
-  whose keys are the same, and the sign-off run was restarted by hand after
-  the stale pending rows went (above).
+- Release 1.1: no sign-off run has judged its flow, and `make signoff` has
+  not yet run from an empty build folder as one command. Its detailed route
+  stage ran from the saved global route database (run record route-5).
 - The placed cell count is 58,154 against the planned 37,000 (7,012 of them
   antenna diodes), with the FIFO depth at its lower limit. The plan breaks it
   down by origin (for eco-6's database).
@@ -241,11 +292,8 @@ Open, each with its figure:
   far below. A lag of 480 pairs reaches a hold-off of 212 and fails the run.
   Every run passes from a zero and from an all-ones start
   (`BENCH_PLUSARGS=+verilator+rand+reset+1 tb/build.sh`).
-- CI takes about 30 minutes against an aim of 20. Global placement holds
-  the scan enable aside (run record gpl-2) and takes 15 minutes, most of it
-  in the placer's first timing-driven repair; CI keeps detailed placement,
-  since the supply check needs legal rows. A change to global placement
-  would change every later stage's key, so it was not made while the
-  recorded flow ran.
+- CI took about 26 minutes at the last measurement (1,559 s) against an aim
+  of 20. The flow half now runs its checks after placement side by side;
+  the time with that change has not been measured.
 - Metal fill is not drawn, and the density rules are not checked; they are
   left to the chip (integration notes).
