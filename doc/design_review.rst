@@ -274,7 +274,9 @@ checks run on it repeated signoff-6's slack, power and IR figures.
        repair after placement, and the long-net repeaters round the SRAMs
        at the global route stage. The ECO stage now only checks the routed
        database and repairs it if it finds a miss.
-     - Open: run records groute-6, route-4 and route-5. ``make signoff``
+     - Open: run records groute-6, route-4 and route-5. The stage routed
+       once and ran its first repair pass, then stopped in the second with
+       EST-0104 after a diode round, which is now fixed. ``make signoff``
        from an empty build folder has not yet run as one command.
    * - D2
      - 7,012 antenna diodes from the repair on the global route's estimate
@@ -282,9 +284,11 @@ checks run on it repeated signoff-6's slack, power and IR figures.
      - medium
      - Jumpers to a higher layer on the global route, and diodes only
        where a routed wire breaks the rule.
-     - Run records groute-6 and route-4: jumpers took the nets over the
+     - Run records groute-6 and route-5: jumpers took the nets over the
        rule on the global route from 1,485 to 523; after the route 713
-       nets broke the rule, and the first round put in 2,113 diodes.
+       nets broke the rule and the first pass put in 2,113 diodes, after
+       which 160 nets broke it and the second put in 418 (2,531 in all,
+       against 7,012). The stage has not yet run to its end.
    * - D3
      - 9,849 repair buffers, and a ``scan_en`` repair 46 levels deep.
      - medium
@@ -302,7 +306,10 @@ checks run on it repeated signoff-6's slack, power and IR figures.
      - On release 1.0's database the check fails as it should: 23.733 ns
        behind up to 46 buffers, so the first edge after ``scan_en``
        changes may not capture (run record rebuild-1).
-       ``tests/cases/scan_enable_heavy_load.sdc`` fails as it should.
+       On release 1.1's database after its first repair pass it passes
+       (9.953 ns, run record route-5), and
+       ``tests/cases/scan_enable_heavy_load.sdc`` fails as it should on
+       both.
    * - D5
      - The IR drop figure feeds every met5 strap along its whole length,
        while the chip reaches the straps only at their ends.
@@ -310,7 +317,9 @@ checks run on it repeated signoff-6's slack, power and IR figures.
      - The sign-off IR run is fed at both ends of every strap
        (``signoff/strap_ends.toml``, written from the grid by ``make
        strap-ends`` and compared in CI).
-     - Run record rebuild-1 gives release 1.0's drop both ways.
+     - Run record rebuild-1 gives release 1.0's drop both ways (0.574%
+       at the strap ends against 0.046%); route-5 gives 0.559% on release
+       1.1's database after its first repair pass.
    * - D6
      - The sign-off records give no worst path.
      - low
@@ -322,4 +331,6 @@ checks run on it repeated signoff-6's slack, power and IR figures.
      - CI takes about 30 minutes.
      - low
      - The flow half runs its checks after placement side by side.
-     - Open: the CI time with this change has not been measured.
+     - A clean clone ran ``.ci/run`` with an empty HOME in 794 s on 8
+       threads, beside a detailed route on the same machine; global
+       placement took 548 s of it.

@@ -494,7 +494,11 @@ port's sign-off driver, is what the tester must allow between changing
 ns, behind up to 46 buffers (run record rebuild-1). With ``scan_en`` changed
 20 ns after a clock edge, as every scan input is, the first edge after the
 change must not capture, and the second, 60 ns after the change, may.
-``make scan-enable-timing`` measures it on a database and fails above 20 ns. ``test_mode`` bypasses the reset synchronizers, so the tester drives every
+``make scan-enable-timing`` measures it on a database and fails above 20 ns.
+The tree of release 1.1's flow, built by position, reached 9.953 ns on the
+database after its first repair pass (run record route-5), so the first edge
+after the change may capture there; the figure of its final database will
+replace this one. ``test_mode`` bypasses the reset synchronizers, so the tester drives every
 reset from its pin. In ``shift`` both are high and every clock pin runs at
 25 MHz with edges aligned. The tester drives ``scan_in`` and samples ``scan_out``
 20 ns, half the period, after the edge. In ``func`` both are held low.

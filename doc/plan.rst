@@ -655,6 +655,58 @@ in 46 levels for 10,314 loads. That tree is deep rather than large, and
 because both modes set ``scan_en`` by case analysis, no timing check sees its
 delay.
 
+Release 1.1 changes the flow to recover area (run records gpl-3, repair-1,
+cts-3 and groute-6). Its global route database, before any diode and before
+the repair passes after the detailed route, is compared below with release
+1.0's final database (rebuild-1), both by ``make cell-breakdown``; the final
+breakdown of release 1.1 follows its first complete run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Release 1.0, final (cells, um\ :sup:`2`)
+     - Release 1.1, global route (cells, um\ :sup:`2`)
+   * - synthesized logic
+     - 37,440, 450,915
+     - 37,440, 449,511
+   * - port and scan input buffers
+     - 950, 8,504
+     - 950, 8,454
+   * - ``scan_en`` tree
+     - (among the repair buffers)
+     - 464, 6,111
+   * - channel repeaters
+     - 983, 7,493
+     - 1,020, 7,699
+   * - repair buffers
+     - 9,849, 94,045
+     - 8,991, 75,080
+   * - SRAM input buffers and long-net repeaters
+     - 523, 3,038
+     - 816, 7,437
+   * - hold buffers
+     - 16, 160
+     - 10, 100
+   * - clock trees
+     - 1,332, 33,370
+     - 1,335, 29,019
+   * - tie cells
+     - 49, 184
+     - 49, 184
+   * - antenna diodes
+     - 7,012, 17,547
+     - 0, 0
+   * - standard cells
+     - 58,154, 615,256
+     - 51,075, 583,595
+
+The repair buffers fall by 858 and 18,965 um\ :sup:`2`, mostly those that
+split long wires (``wire`` 1,230 against 1,819, ``load_slew`` 46 against
+299); the 7,714 ``place`` buffers of the placer's own repair stay. The
+diodes of release 1.1 go in only after its detailed route: 2,113 in the
+first repair pass of run record route-5.
+
 I/O budgets
 ~~~~~~~~~~~
 

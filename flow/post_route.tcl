@@ -194,6 +194,12 @@ proc repair_passes {tag passes first} {
       repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
       global_connect
       puts "$tag: pass $pass, [expr {[diode_count] - $before}] diodes, [diode_count] in all"
+      # The diodes leave the estimate inconsistent, and the next insert_buffer stopped with EST-0104 (run
+      # record route-5), so the estimate and the extraction are read again.
+      estimate_parasitics -placement
+      foreach corner {slow fast} {
+        read_spef -corner $corner $work/$corner.spef
+      }
     }
     global_route -start_incremental
     antenna_repeaters $again $tag

@@ -59,3 +59,18 @@ the runs that decided something.
   clock-crossing path and recovery and removal by reset domain.
 * ``release-2.rst``: the release runs on eco-7 (release-2, which compared
   against the previous record, and release-3).
+* ``rebuild-1.rst``: release 1.0 rebuilt from an empty build folder, its
+  power by group and by cell origin, its ``scan_en`` arrival, worst paths
+  and IR drop fed at the strap ends.
+* ``gpl-3.rst``: virtual placer repairs (dropped), and the ``scan_en`` tree
+  built by position.
+* ``repair-1.rst``: repair margins, sizing options, buffer removal and
+  power recovery in the repair after placement.
+* ``cts-3.rst``: ``clkbuf_8`` leaf buffers in the clock trees.
+* ``groute-6.rst``: long-net repeaters round the SRAMs at the global route
+  stage, and antenna jumpers.
+* ``route-4.rst``: the first run of the one-route stage, stopped in its
+  first diode round.
+* ``route-5.rst``: the one-route stage with one route per repair pass, its
+  first pass, the power, IR and ``scan_en`` figures after it, and the error
+  that stopped its second pass.

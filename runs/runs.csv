@@ -30,3 +30,10 @@ eco-7,2026-12-24,3e35498,ECO stage of make signoff with repeater paths round the
 release-2,2026-12-24,fe4034f,release run (--release) on eco-7 beside signoff-6 (SIGNOFF FAIL: record only; excepted_endpoints 6100 against signoff-5's recorded 6104; 30 passed),0.278,0.000,0.058,,0,6624661,58154
 signoff-6,2026-12-24,fe4034f,whole sign-off run on eco-7 (SIGNOFF PASS; 30 passed),0.278,0.000,0.058,,0,6624661,58154
 release-3,2026-12-24,4431aa6,release run (--release) on eco-7 (SIGNOFF PASS; 31 passed),0.278,0.000,0.058,,0,6624661,58154
+rebuild-1,2026-12-25,e4c7dcf,release 1.0 rebuilt from an empty build folder (make final); sign-off checks parasitics slack power and IR only (SIGNOFF PARTIAL; 4 passed),0.2775,0.000,0.058,,0,6624661,58154
+gpl-3,2026-12-25,uncommitted flow scripts,global placement with virtual placer repairs then the repair stage (placement estimate; dropped),0.65,0.00,,,,6624661,
+repair-1,2026-12-25,uncommitted flow scripts,repair stage trials on gpl-3's placement; 10% margin kept (placement estimate),1.10,0.00,,,,6624661,
+cts-3,2026-12-25,583ee6e,clock trees with clkbuf_8 leaves after the 10% repair (placement estimate),1.28,0.00,0.05,,,6624661,
+groute-6,2026-12-25,583ee6e,global route with long-net repeaters round the SRAMs and two repair rounds (global-route estimate),0.07,0.00,0.05,0,,6624661,51075
+route-4,2026-12-25,uncommitted flow scripts,first one-route stage on groute-6; route with 0 violations then stopped in the route after its first diode round,,,,,0,6624661,
+route-5,2026-12-25,583ee6e,one-route stage on groute-6; pass 0 (diodes clock balance repair) and its route; stopped in pass 1 with EST-0104 (figures on the stage's own extraction before pass 1),0.135,0.000,0.037,,0,6624661,53422

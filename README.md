@@ -41,8 +41,10 @@ fixed.
 
 Release 1.1 recovers area and power through the flow, with the RTL,
 constraints and limits of release 1.0, and builds the block with one
-detailed route. Its flow is in this commit and has run through the detailed
-route stage; no sign-off run has judged it yet, so release 1.0 stays the
+detailed route. Its flow is in this commit. Its detailed route stage (run
+record route-5) routed once and ran its first repair pass, then stopped in
+the second with an error that is now fixed; the stage has not run to its end
+since, so no sign-off run has judged release 1.1, and release 1.0 stays the
 released design. Release 1.0 is rebuilt from commit e4c7dcf: run record
 rebuild-1 did so and repeated eco-7's passes and signoff-6's slack, power
 and IR figures exactly.
@@ -50,10 +52,10 @@ and IR figures exactly.
 | Target | Bar | Release 1.0 | Release 1.1 so far |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | not run |
-| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route, before diodes and the repair passes (groute-6) |
-| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | not measured |
+| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route before diodes (groute-6); 596,030 um2 after the first repair pass, 3.1% below 1.0 (route-5) |
+| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.468 mW after the first repair pass, 4.3% below 1.0 (route-5) |
 | `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not run as one command |
-| CI | 20 minutes | about 26 minutes (1,559 s) | not measured |
+| CI | 20 minutes | about 26 minutes (1,559 s) | 794 s (13.2 minutes) for `.ci/run` in a clean clone with an empty HOME, beside a detailed route on the same machine |
 
 Changes so far, each with its run record:
 
@@ -168,10 +170,12 @@ Every stage writes its database and a content key of its inputs into
 `build/flow/`, so `make signoff` run again restarts at the first stage whose
 inputs changed or whose database is missing. On this flow the stages took
 about 8 minutes for global placement, 1 for the clock trees, 7 for the
-global route and 35 for the first detailed route (run records gpl-3, cts-3,
-groute-6 and route-5); the repair passes are in route-5. Release 1.0's flow
-(commit e4c7dcf) routed the block twice and took longer than a session;
-run record rebuild-1 gives its stage times.
+global route and 27 for the first detailed route (run records gpl-3, cts-3,
+groute-6 and route-5). Each repair pass routes the changed nets again, and
+that route costs about as much as the first one (45 minutes for pass 0 in
+route-5), so the detailed route stage takes about 30 minutes plus 45 to 50
+for each pass. Release 1.0's flow (commit e4c7dcf) routed the block twice
+and took longer than a session; run record rebuild-1 gives its stage times.
 
 Other targets: `make bench` (every bench run, including `read_end`, which
 the sign-off bench cannot hold, since it takes 12 runs at most), `make
@@ -267,7 +271,15 @@ Open, each with its figure:
 
 - Release 1.1: no sign-off run has judged its flow, and `make signoff` has
   not yet run from an empty build folder as one command. Its detailed route
-  stage ran from the saved global route database (run record route-5).
+  stage (route-5, from the saved global route database) routed once and ran
+  its first repair pass (305 slew pins, 4 capacitance misses, 713 antenna
+  nets and -0.408 ns of setup before it; 16, 11, 160 and +0.135 ns after
+  it), then stopped in the second pass with EST-0104 after its diodes. The
+  passes now estimate again after every diode round; a session on the
+  database of that pass shows the fix, but the stage has not run to its
+  end. Its area, power and `scan_en` figures come from the database after
+  the first pass (596,030 um2, 71.468 mW of standard cells, 9.953 ns), not
+  from a final one.
 - The placed cell count is 58,154 against the planned 37,000 (7,012 of them
   antenna diodes), with the FIFO depth at its lower limit. The plan breaks it
   down by origin (for eco-6's database).
@@ -292,8 +304,10 @@ Open, each with its figure:
   far below. A lag of 480 pairs reaches a hold-off of 212 and fails the run.
   Every run passes from a zero and from an all-ones start
   (`BENCH_PLUSARGS=+verilator+rand+reset+1 tb/build.sh`).
-- CI took about 26 minutes at the last measurement (1,559 s) against an aim
-  of 20. The flow half now runs its checks after placement side by side;
-  the time with that change has not been measured.
+- CI: a clean clone of commit 583ee6e ran `.ci/run` with an empty HOME in
+  794 s (13.2 minutes) on 8 threads, beside a detailed route on the same
+  machine; global placement took 548 s of it. The CI machine's own time for
+  release 1.0 was 1,559 s, so its time for this flow is still to be read
+  from its next run.
 - Metal fill is not drawn, and the density rules are not checked; they are
   left to the chip (integration notes).
