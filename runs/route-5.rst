@@ -137,3 +137,9 @@ Open after this run: the stage has not yet run to its end, so no final
 database, cell count, power or sign-off figure of release 1.1 exists. The
 capacitance misses grew from 4 to 11 in pass 0, and pass 1's repeaters and
 repair have not been routed.
+
+The ECO stage of this flow was run on release 1.0's final database
+(``ECO_IN``, from rebuild-1) to check its pass-through: it extracted the
+block, found 0 slew, 0 capacitance and 0 antenna misses, setup +0.281 ns and
+hold +0.059 ns (signoff-6: +0.278 and +0.058), and wrote the database
+unchanged.
