@@ -72,3 +72,12 @@ A trial that replaced the clock ports' driving cells by an input transition
 during placement, to test the guess of run record gpl-2 about the first
 repair's time, showed no clear gain before it was stopped, so the time of
 the placer's first repair is still not explained.
+
+A tree with larger and weaker leaves (96 loads in 600 um, ``buf_4`` leaves
+and ``buf_6`` nodes) was tried through the global route from the same
+placement inputs. The tree itself shrank to 453 buffers and 5,056
+um\ :sup:`2`, but the repairs made up for it: 9,219 repair buffers against
+8,991, 378 long-net repeaters against 335, and 588,097 um\ :sup:`2` of
+standard cells at global route against 583,595. The span limit, not the
+load count, sets the number of leaves in the sparser regions, so the
+leaves stay as they are.
