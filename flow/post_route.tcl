@@ -181,7 +181,15 @@ proc repair_passes {tag passes first} {
     puts "$tag: pass $pass on the route's parasitics: $slew_misses slew, $cap_misses capacitance,\
       [llength $antennas] antenna nets, setup [format %.3f [worst_slack -max]],\
       hold [format %.3f [worst_slack -min]], [diode_count] diodes"
-    if {$pass == $passes || ($pass > 0 || $first eq "") && $slew_misses + $cap_misses + [llength $antennas] == 0} break
+    set misses [expr {$slew_misses + $cap_misses + [llength $antennas]}]
+    if {$pass == $passes || ($pass > 0 || $first eq "") && $misses == 0} break
+    # A pass costs a route of much of the block, so the passes stop once a pass has left as many
+    # misses as the one before it.
+    if {$pass > 1 && $misses >= $last_misses} {
+      puts "$tag: pass $pass leaves $misses misses, as many as or more than the pass before; the passes stop"
+      break
+    }
+    set last_misses $misses
 
     set state [cell_state]
     set counts [pin_counts]
@@ -208,11 +216,13 @@ proc repair_passes {tag passes first} {
     } else {
       long_net_repeaters [electrical_nets] $tag
       repair_design -slew_margin 20 -cap_margin 20
-      if {[worst_slack -max] < 0} {
-        repair_timing -setup -setup_margin 0.05
+      # The timing repair of a later pass stopped a first run with GRT-0703 (run record signoff-7), so
+      # an error there is logged and the pass goes on; the next pass's extraction judges the result.
+      if {[worst_slack -max] < 0 && [catch {repair_timing -setup -setup_margin 0.05} message]} {
+        puts "$tag: pass $pass, setup repair stopped: $message"
       }
-      if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin 0.02
+      if {[worst_slack -min] < 0 && [catch {repair_timing -hold -hold_margin 0.02} message]} {
+        puts "$tag: pass $pass, hold repair stopped: $message"
       }
     }
     legalize [cell_masters $state]

@@ -193,6 +193,19 @@ set long_net_segment 250.0
 # block's wire at about 0.36 fF/um
 set long_net_piece_cap 0.09e-12
 
+# a net whose driver the timer counts in a clock network
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # a repeater halfway along each net that still breaks the antenna rule
 proc antenna_repeaters {names tag} {
   global repeater_master
@@ -215,6 +228,13 @@ proc antenna_repeaters {names tag} {
       }
     }
     if {$driver eq ""} continue
+    # A clock net keeps to its diodes: a repeater in a tree moves its sinks' arrival. A first run put
+    # repeaters on three core tree nets, and the hold slack fell from +0.040 to -3.298 ns once the
+    # long-net repeaters had followed them (run record signoff-7).
+    if {[clock_net $net]} {
+      puts "$tag: $name is a clock net, no repeater"
+      continue
+    }
     foreach sink $sinks {
       set distance [expr {abs([lindex $sink 0] - [lindex $driver 0]) + abs([lindex $sink 1] - [lindex $driver 1])}]
       if {$distance > $farthest} {
@@ -262,7 +282,7 @@ proc long_net_repeaters {nets tag} {
         set clock 1
       }
     }
-    if {$clock} continue
+    if {$clock || [clock_net $net]} continue
     set start [expr {$from_macro || $from_gate ? 0 : 1}]
     if {$pieces < 2 && $start} continue
     # Each repeater takes only the loads beyond its own point, so that loads near the driver stay
