@@ -74,3 +74,7 @@ the runs that decided something.
 * ``route-5.rst``: the one-route stage with one route per repair pass, its
   first pass, the power, IR and ``scan_en`` figures after it, and the error
   that stopped its second pass.
+* ``signoff-7.rst``: release 1.1's ``make signoff`` from an empty build
+  folder, twice: antenna repeaters in the clock tree stopped the first run,
+  and the second showed how slowly the repair passes converge; area and
+  power after the second pass.

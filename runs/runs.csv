@@ -37,3 +37,5 @@ cts-3,2026-12-25,583ee6e,clock trees with clkbuf_8 leaves after the 10% repair (
 groute-6,2026-12-25,583ee6e,global route with long-net repeaters round the SRAMs and two repair rounds (global-route estimate),0.07,0.00,0.05,0,,6624661,51075
 route-4,2026-12-25,uncommitted flow scripts,first one-route stage on groute-6; route with 0 violations then stopped in the route after its first diode round,,,,,0,6624661,
 route-5,2026-12-25,583ee6e,one-route stage on groute-6; pass 0 (diodes clock balance repair) and its route; stopped in pass 1 with EST-0104 (figures on the stage's own extraction before pass 1),0.135,0.000,0.037,,0,6624661,53422
+signoff-7a,2026-12-25,5a0768c,make signoff from an empty build folder; detailed route stage stopped in pass 1 with GRT-0703 after antenna repeaters on three clock nets (figures on the stage's own extraction before pass 1),0.135,0.000,0.037,,,6624661,53422
+signoff-7b,2026-12-25,d872b4b,make signoff from an empty build folder; stopped in the route of pass 2 (92 violations after 15 iterations) at the end of the session (figures on the stage's own extraction before pass 2),0.114,0.000,0.039,,1,6624661,53962

@@ -41,21 +41,26 @@ fixed.
 
 Release 1.1 recovers area and power through the flow, with the RTL,
 constraints and limits of release 1.0, and builds the block with one
-detailed route. Its flow is in this commit. Its detailed route stage (run
-record route-5) routed once and ran its first repair pass, then stopped in
-the second with an error that is now fixed; the stage has not run to its end
-since, so no sign-off run has judged release 1.1, and release 1.0 stays the
-released design. Release 1.0 is rebuilt from commit e4c7dcf: run record
-rebuild-1 did so and repeated eco-7's passes and signoff-6's slack, power
-and IR figures exactly.
+detailed route. Its flow is in this commit. No sign-off run has judged it,
+and release 1.0 stays the released design. Two `make signoff` runs from an
+empty build folder (run record signoff-7) did not reach the end of the
+detailed route stage: the first stopped in its second repair pass, after
+antenna repeaters went into the core clock tree (fixed); the second was
+stopped in the route of its third pass (92 routing violations after 15
+iterations) at the end of the session, 3 h 44 min after its start, since
+each pass costs about 55 minutes and the misses fall too slowly (713, 160,
+52 antenna nets).
+Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
+repeated eco-7's passes and signoff-6's slack, power and IR figures
+exactly.
 
 | Target | Bar | Release 1.0 | Release 1.1 so far |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | not run |
-| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route before diodes (groute-6); 596,030 um2 after the first repair pass, 3.1% below 1.0 (route-5) |
-| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.468 mW after the first repair pass, 4.3% below 1.0 (route-5) |
-| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not run as one command |
-| CI | 20 minutes | about 26 minutes (1,559 s) | 794 s (13.2 minutes) for `.ci/run` in a clean clone with an empty HOME, beside a detailed route on the same machine |
+| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route before diodes (groute-6); 598,954 um2 after the second repair pass, 2.6% below 1.0 (signoff-7); not met |
+| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.671 mW after the second repair pass, 4.1% below 1.0 (signoff-7), on a database that still has misses |
+| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not met: 2 h 26 min to the start of the third repair pass, which was not the last (signoff-7) |
+| CI | 20 minutes | about 26 minutes (1,559 s) | 663 s on the CI machine for commit 5388940; 794 s for `.ci/run` in a clean local clone of 583ee6e |
 
 Changes so far, each with its run record:
 
@@ -73,6 +78,13 @@ Changes so far, each with its run record:
   checked by `make scan-enable-timing`.
 - Sign-off IR fed at the strap ends (rebuild-1), and worst paths and power
   by cell origin in `make signoff` (rebuild-1).
+- No antenna or long-net repeater on a clock net, and the repair passes stop
+  once a pass leaves as many misses as the one before (signoff-7).
+- `make signoff` copies the views built from its database into `views/`
+  before their check and the sign-off run, so that the commit recording the
+  run holds them; in that run the sign-off's comparison of the views is with
+  a copy of themselves, and the release run at the recording commit compares
+  them with a fresh build.
 
 Tried and dropped: virtual placer repairs (gpl-3), early sizing,
 gain-based buffering, removing the buffers that shorten no wire, and power
@@ -171,10 +183,11 @@ Every stage writes its database and a content key of its inputs into
 inputs changed or whose database is missing. On this flow the stages took
 about 8 minutes for global placement, 1 for the clock trees, 7 for the
 global route and 27 for the first detailed route (run records gpl-3, cts-3,
-groute-6 and route-5). Each repair pass routes the changed nets again, and
-that route costs about as much as the first one (45 minutes for pass 0 in
-route-5), so the detailed route stage takes about 30 minutes plus 45 to 50
-for each pass. Release 1.0's flow (commit e4c7dcf) routed the block twice
+groute-6 and route-5). Each repair pass extracts the block and routes the changed nets again,
+and costs about 55 minutes whatever their number (run record signoff-7:
+2,810, 561 and 157 changed nets), so the detailed route stage takes about 35
+minutes plus 55 for each pass; with three passes or more it does not fit
+`make signoff` into 5 hours. Release 1.0's flow (commit e4c7dcf) routed the block twice
 and took longer than a session; run record rebuild-1 gives its stage times.
 
 Other targets: `make bench` (every bench run, including `read_end`, which
@@ -269,17 +282,34 @@ global route without overflow, DRC, LVS, antenna, IR drop and the views.
 
 Open, each with its figure:
 
-- Release 1.1: no sign-off run has judged its flow, and `make signoff` has
-  not yet run from an empty build folder as one command. Its detailed route
-  stage (route-5, from the saved global route database) routed once and ran
-  its first repair pass (305 slew pins, 4 capacitance misses, 713 antenna
-  nets and -0.408 ns of setup before it; 16, 11, 160 and +0.135 ns after
-  it), then stopped in the second pass with EST-0104 after its diodes. The
-  passes now estimate again after every diode round; a session on the
-  database of that pass shows the fix, but the stage has not run to its
-  end. Its area, power and `scan_en` figures come from the database after
-  the first pass (596,030 um2, 71.468 mW of standard cells, 9.953 ns), not
-  from a final one.
+- Release 1.1: no sign-off run has judged its flow, and `make signoff` from
+  an empty build folder has not run to its end as one command. In signoff-7
+  the detailed route stage reached its third repair pass after 2 h 26 min
+  (305, 16, 2 slew pins; 4, 11, 1 capacitance misses; 713, 160, 52 antenna
+  nets before passes 0, 1 and 2), and each pass costs about 55 minutes.
+  Pass 1's route ended with one routing violation after its 20 iterations.
+  Cause: the route of each pass's changed nets starts at thousands of
+  violations (13,984 for 561 nets) and changes the routes of nets that did
+  not change, so most of each pass's antenna nets are new ones (103 of 160,
+  44 of 52): nets that the pass before had added, or nets that stood at a
+  median 0.43 of the rule before that route; a ratio margin on the diode rounds would have caught few of them. Next: find
+  why the incremental route disturbs unchanged nets, and put jumpers on the
+  passes' incremental global route as before the first route, so that the
+  passes end after one or two routes; then `make signoff` from an empty
+  build folder at the start of a session.
+- Release 1.1 area: 598,954 um2 of standard cells after the second repair
+  pass (signoff-7), 2.6% below release 1.0's 615,256 against the 5% bar
+  (584,494). Attempts: the flow's changes (10% repair margin, `clkbuf_8`
+  tree leaves, the `scan_en` tree by position, diodes only after the route:
+  583,595 um2 at the global route, run records repair-1, cts-3, gpl-3,
+  groute-6); the placer's and repair's own options (virtual repairs off,
+  early sizing, gain buffering, removing buffers that shorten no wire, power
+  recovery: each worse or no better, repair-1 and gpl-3); larger, weaker
+  `scan_en` leaves (4,502 um2 more at the global route, gpl-3). Cause: the
+  repair passes after the route add about 15,000 um2 (diodes 6,334, repair
+  buffers 6,800, resized cells 1,350, repeaters 700), and the placer's own timing-driven repair
+  keeps 7,714 buffers that no flow margin governs; synthesized cells are
+  450,430 um2 of the total and stay as synthesized.
 - The placed cell count is 58,154 against the planned 37,000 (7,012 of them
   antenna diodes), with the FIFO depth at its lower limit. The plan breaks it
   down by origin (for eco-6's database).
@@ -304,10 +334,8 @@ Open, each with its figure:
   far below. A lag of 480 pairs reaches a hold-off of 212 and fails the run.
   Every run passes from a zero and from an all-ones start
   (`BENCH_PLUSARGS=+verilator+rand+reset+1 tb/build.sh`).
-- CI: a clean clone of commit 583ee6e ran `.ci/run` with an empty HOME in
-  794 s (13.2 minutes) on 8 threads, beside a detailed route on the same
-  machine; global placement took 548 s of it. The CI machine's own time for
-  release 1.0 was 1,559 s, so its time for this flow is still to be read
-  from its next run.
+- CI (met): the CI machine ran this flow's `.ci/run` (commit 5388940) in 663 s,
+  and a clean local clone of commit 583ee6e with an empty HOME in 794 s,
+  beside a detailed route on the same machine.
 - Metal fill is not drawn, and the density rules are not checked; they are
   left to the chip (integration notes).
