@@ -14,8 +14,9 @@ foreach {layer adjustment} {met1 0.35 met2 0.35 met3 0.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global route is run again in this session. The incremental routes after the detailed route need
-# the router's own state: in a new session the detailed router stopped with DRT-1231 (run record eco-1).
+# The global route is run again in this session, for the jumpers and the first detailed route. The
+# repair passes route their changed nets in sessions of their own, with the other nets held
+# (flow/held_route.tcl).
 global_route -congestion_iterations 20 -allow_congestion -verbose
 
 # antennas before the route
