@@ -210,7 +210,8 @@ include it, so a run at another count rebuilds every stage.
 The `signoff` command (version 1.6d) is the sign-off and must be on PATH. The
 flow needs OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis and its KLayout
 technology generator), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog, KLayout's Python module (`$PYTHON_EXE`), and the sky130A kit in
+Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 (`python3`, for
+the repair passes' held route and its test), and the sky130A kit in
 `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `make picture`
 uses ImageMagick's `convert`.
 
