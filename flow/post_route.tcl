@@ -199,9 +199,12 @@ proc drc_boxes {report boxes} {
 # violations, the next round lets go every net with a shape within 5 um, then 15 um, of them, so
 # that the router can move its neighbours there as a whole route would. Returns the number of nets
 # routed.
-proc reroute {state counts tag} {
+proc reroute {state counts tag held} {
   global work threads held_routes drc_leftover
   set changed [changed_nets $state $counts]
+  if {!$held} {
+    return [reroute_in_session $changed $tag]
+  }
   if {![llength $changed]} {
     return 0
   }
@@ -223,18 +226,25 @@ proc reroute {state counts tag} {
   global_connect
   write_tech_table $work/tech.txt
   write_def $work/held_in.def
-  file delete -force $work/held_boxes.txt
+  # A held wire over a new or changed cell can block its pins, so the nets over those cells are let go
+  # from the first round on.
+  set file [open $work/held_boxes.txt w]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $state $name] && [dict get $state $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    set box [$inst getBBox]
+    puts $file "[expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]\
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]"
+  }
+  close $file
   incr held_routes
   set best {}
   foreach round {1 2 3} margin {0 5000 15000} {
     set log $work/held_route_${held_routes}_$round.log
-    if {$round == 1} {
-      exec python3 flow/held_route.py hold $work/held_in.def $work/changed.txt $work/tech.txt \
-        $work/held.def $work/routed_$round.txt >& $log.hold
-    } else {
-      exec python3 flow/held_route.py hold $work/held_in.def $work/changed.txt $work/tech.txt \
-        $work/held.def $work/routed_$round.txt $work/held_boxes.txt $margin >& $log.hold
-    }
+    exec python3 flow/held_route.py hold $work/held_in.def $work/changed.txt $work/tech.txt \
+      $work/held.def $work/routed_$round.txt $work/held_boxes.txt $margin >& $log.hold
     exec env HELD_DEF=$work/held.def HELD_OUT=$work/held_out_$round.def HELD_DRC=$work/held_drc_$round.rpt \
       openroad -no_init -threads $threads -exit flow/held_route.tcl >& $log
     set violations [drc_boxes $work/held_drc_$round.rpt $work/held_boxes.txt]
@@ -269,6 +279,26 @@ proc reroute {state counts tag} {
   return [llength $routed]
 }
 
+# The changed nets lose their wires and are routed again in this session, global route first: the
+# router moves other nets' wires where it needs to.
+proc reroute_in_session {changed tag} {
+  if {![llength $changed]} {
+    global_route -end_incremental
+    return 0
+  }
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$tag: [llength $changed] nets routed again"
+  global_route -end_incremental -congestion_iterations 20 -allow_congestion
+  global_connect
+  route_block $tag
+  return [llength $changed]
+}
+
 proc cell_masters {state} {
   set masters [dict create]
   dict for {name cell} $state {
@@ -281,9 +311,7 @@ proc cell_masters {state} {
 # Each pass extracts the routed block and counts slew, capacitance and antenna misses. Diodes go where a
 # routed wire breaks the antenna rule, and a net that still breaks it after its diodes gets a repeater.
 # Long nets over a limit get repeaters along their path, and the repair takes the rest. The changed
-# nets are then routed again in the same session: a detailed route of changed nets in a new session
-# stopped with DRT-1231 on unchanged pins (run record eco-1). The first pass runs $first as well, and
-# always runs.
+# nets are then routed again (reroute). The first pass runs $first as well, and always runs.
 proc repair_passes {tag passes first} {
   global work
   set diode_nets [dict create]
@@ -309,6 +337,11 @@ proc repair_passes {tag passes first} {
     }
     set last_misses $misses
 
+    # The first pass of the detailed route stage routes in this session, where the router may move
+    # other wires: its change is the largest (2,810 nets in signoff-7) and a held route of it left
+    # over 1,300 violations after 20 iterations (run record signoff-8). Later passes, and every pass
+    # of the ECO stage, route with the other nets held.
+    set held [expr {!($pass == 0 && $first ne "")}]
     set state [cell_state]
     set counts [pin_counts]
     set again {}
@@ -327,6 +360,9 @@ proc repair_passes {tag passes first} {
         read_spef -corner $corner $work/$corner.spef
       }
     }
+    if {!$held} {
+      global_route -start_incremental
+    }
     antenna_repeaters $again $tag
     if {$pass == 0 && $first ne ""} {
       uplevel #0 $first
@@ -344,7 +380,7 @@ proc repair_passes {tag passes first} {
     }
     legalize [cell_masters $state]
     puts "$tag: pass $pass, [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $state]}] cells more"
-    if {![reroute $state $counts $tag]} {
+    if {![reroute $state $counts $tag $held]} {
       puts "$tag: pass $pass changes nothing"
       break
     }
