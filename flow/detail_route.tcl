@@ -14,9 +14,8 @@ foreach {layer adjustment} {met1 0.35 met2 0.35 met3 0.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global route is run again in this session, for the jumpers and the first detailed route. The
-# repair passes route their changed nets in sessions of their own, with the other nets held
-# (flow/held_route.tcl).
+# The global route is run again in this session. The incremental routes after the detailed route need
+# the router's own state: in a new session the detailed router stopped with DRT-1231 (run record eco-1).
 global_route -congestion_iterations 20 -allow_congestion -verbose
 
 # antennas before the route
@@ -28,6 +27,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -allow_congestion
 puts "detail_route: [check_antennas] antenna nets after jumpers"
 
 route_block route
+set routed_in_session 1
 puts "detail_route: [rename_clashes] nets renamed"
 
 # clock balance and repair on the route's extraction, in the first pass

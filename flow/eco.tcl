@@ -1,8 +1,10 @@
 # Late changes on the routed database
 # The stage extracts the detailed route stage's database and runs the same repair passes on it. A
-# database that the route stage left clean passes through unchanged. A pass routes its changed nets
-# with the other nets held, in a session of its own, as in the detailed route stage, so it needs no
-# router state from the session that routed.
+# database that the route stage left clean passes through unchanged. This session has no router
+# state (an incremental detailed route in a new session stopped with DRT-1231 in release 1.0's
+# trials), so a pass here routes its changed nets with the other nets held, in a session of its own
+# (flow/held_route.tcl); that route stalled with hundreds of violations in the trials of run record
+# signoff-8, so a late change that needs it is expected to show them in this stage's log.
 # ECO_IN and ECO_OUT name other databases for a trial.
 source flow/settings.tcl
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "build/flow/detail_route.odb"}]

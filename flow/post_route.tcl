@@ -192,13 +192,12 @@ proc drc_boxes {report boxes} {
 }
 
 # The changed nets lose their wires and are routed in a session of their own with every other net
-# held (flow/held_route.tcl). An incremental detailed route in this session moved the wires of
-# unchanged nets as well: pass 1 of run record signoff-7 routed 561 changed nets, and 2,071 nets
-# came out with other wires; their new wires broke the antenna rule on nets that had met it, so
-# each pass left new antenna misses and took 50 to 60 minutes. Where a held route leaves DRC
-# violations, the next round lets go every net with a shape within 5 um, then 15 um, of them, so
-# that the router can move its neighbours there as a whole route would. Returns the number of nets
-# routed.
+# held (flow/held_route.tcl), for a pass in a session without the router's state (the ECO stage;
+# an incremental detailed route in a new session stopped with DRT-1231 in run record eco-1). The
+# nets over new and changed cells are let go from the first round, and where a round leaves DRC
+# violations the next lets go every net within 5 um, then 15 um, of them. In trials (run record
+# signoff-8) the held route stalled with hundreds of violations, so a pass that needs it is
+# expected to show them in the stage's log. Returns the number of nets routed.
 proc reroute {state counts tag held} {
   global work threads held_routes drc_leftover
   set changed [changed_nets $state $counts]
@@ -337,11 +336,12 @@ proc repair_passes {tag passes first} {
     }
     set last_misses $misses
 
-    # The first pass of the detailed route stage routes in this session, where the router may move
-    # other wires: its change is the largest (2,810 nets in signoff-7) and a held route of it left
-    # over 1,300 violations after 20 iterations (run record signoff-8). Later passes, and every pass
-    # of the ECO stage, route with the other nets held.
-    set held [expr {!($pass == 0 && $first ne "")}]
+    # In the detailed route stage every pass routes in the stage's own session, where the router may
+    # move other wires. A held route stalled in trials of the first and second passes (run record
+    # signoff-8: 1,229 violations left of the first pass's route, 553 and then about 400 of the
+    # second's, against 1 in-session), so it serves only where no session holds the router's
+    # state: the ECO stage.
+    set held [expr {![info exists ::routed_in_session]}]
     set state [cell_state]
     set counts [pin_counts]
     set again {}

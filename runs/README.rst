@@ -78,3 +78,7 @@ the runs that decided something.
   folder, twice: antenna repeaters in the clock tree stopped the first run,
   and the second showed how slowly the repair passes converge; area and
   power after the second pass.
+* ``signoff-8.rst``: how far a repair pass's route moves other nets' wires,
+  the held route of a pass's changed nets (the global router's blind spot for
+  special wiring, and why the route still stalled), diodes on the global
+  route's estimate, and two stopped ``make signoff`` runs.

@@ -39,3 +39,5 @@ route-4,2026-12-25,uncommitted flow scripts,first one-route stage on groute-6; r
 route-5,2026-12-25,583ee6e,one-route stage on groute-6; pass 0 (diodes clock balance repair) and its route; stopped in pass 1 with EST-0104 (figures on the stage's own extraction before pass 1),0.135,0.000,0.037,,0,6624661,53422
 signoff-7a,2026-12-25,5a0768c,make signoff from an empty build folder; detailed route stage stopped in pass 1 with GRT-0703 after antenna repeaters on three clock nets (figures on the stage's own extraction before pass 1),0.135,0.000,0.037,,,6624661,53422
 signoff-7b,2026-12-25,d872b4b,make signoff from an empty build folder; stopped in the route of pass 2 (92 violations after 15 iterations) at the end of the session (figures on the stage's own extraction before pass 2),0.114,0.000,0.039,,1,6624661,53962
+signoff-8,2026-12-25,ceb3935,make signoff from an empty build folder; detailed route stage stopped after the first round of pass 0's held route (1229 routing violations left; figures on the stage's own extraction before pass 0),-0.408,,0.043,,1229,6624661,
+signoff-9,2026-12-25,028d3a6 then dca1d73,detailed route stage from signoff-8's global route; stopped in pass 0's in-session route which repeats signoff-7's (figures on the stage's own extraction before pass 0),-0.408,,0.043,,,6624661,

@@ -42,14 +42,15 @@ fixed.
 Release 1.1 recovers area and power through the flow, with the RTL,
 constraints and limits of release 1.0, and builds the block with one
 detailed route. Its flow is in this commit. No sign-off run has judged it,
-and release 1.0 stays the released design. Two `make signoff` runs from an
-empty build folder (run record signoff-7) did not reach the end of the
-detailed route stage: the first stopped in its second repair pass, after
-antenna repeaters went into the core clock tree (fixed); the second was
-stopped in the route of its third pass (92 routing violations after 15
-iterations) at the end of the session, 3 h 44 min after its start, since
-each pass costs about 55 minutes and the misses fall too slowly (713, 160,
-52 antenna nets).
+and release 1.0 stays the released design. No `make signoff` run from an
+empty build folder has reached the end of the detailed route stage. In
+signoff-7 the stage's repair passes each cost about 55 minutes and the
+antenna misses fell slowly (713, 160, 52 nets), and the route of the third
+pass stalled at 92 violations beside an SRAM. Run record signoff-8 measured
+why: the route of a pass's changed nets rewires about 2,000 nets that the
+pass did not touch. Routing a pass's nets with every other net held in place
+stalled with hundreds of violations in every trial, so the passes route
+in-session again, and the held route serves only the ECO stage.
 Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
 repeated eco-7's passes and signoff-6's slack, power and IR figures
 exactly.
@@ -59,7 +60,7 @@ exactly.
 | Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | not run |
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route before diodes (groute-6); 598,954 um2 after the second repair pass, 2.6% below 1.0 (signoff-7); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.671 mW after the second repair pass, 4.1% below 1.0 (signoff-7), on a database that still has misses |
-| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not met: 2 h 26 min to the start of the third repair pass, which was not the last (signoff-7) |
+| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not met: 2 h 26 min to the start of the third repair pass, which was not the last (signoff-7); held routes of the passes stalled (signoff-8) |
 | CI | 20 minutes | about 26 minutes (1,559 s) | 663 s on the CI machine for commit 5388940; 794 s for `.ci/run` in a clean local clone of 583ee6e |
 
 Changes so far, each with its run record:
@@ -85,10 +86,16 @@ Changes so far, each with its run record:
   run holds them; in that run the sign-off's comparison of the views is with
   a copy of themselves, and the release run at the recording commit compares
   them with a fresh build.
+- A pass in a session without the router's state (the ECO stage) routes its
+  changed nets with every other net held (`flow/held_route.tcl`,
+  `flow/held_route.py`, tested by `make held-route`), with the held wires as
+  obstructions for the global router (signoff-8). In trials it stalled with
+  hundreds of violations, so the detailed route stage does not use it.
 
 Tried and dropped: virtual placer repairs (gpl-3), early sizing,
 gain-based buffering, removing the buffers that shorten no wire, and power
-recovery (repair-1).
+recovery (repair-1); held routes in the detailed route stage's passes, and
+diodes on the global route's estimate before the first route (signoff-8).
 
 ## Targets
 
@@ -284,20 +291,26 @@ global route without overflow, DRC, LVS, antenna, IR drop and the views.
 Open, each with its figure:
 
 - Release 1.1: no sign-off run has judged its flow, and `make signoff` from
-  an empty build folder has not run to its end as one command. In signoff-7
-  the detailed route stage reached its third repair pass after 2 h 26 min
-  (305, 16, 2 slew pins; 4, 11, 1 capacitance misses; 713, 160, 52 antenna
-  nets before passes 0, 1 and 2), and each pass costs about 55 minutes.
-  Pass 1's route ended with one routing violation after its 20 iterations.
-  Cause: the route of each pass's changed nets starts at thousands of
-  violations (13,984 for 561 nets) and changes the routes of nets that did
-  not change, so most of each pass's antenna nets are new ones (103 of 160,
-  44 of 52): nets that the pass before had added, or nets that stood at a
-  median 0.43 of the rule before that route; a ratio margin on the diode rounds would have caught few of them. Next: find
-  why the incremental route disturbs unchanged nets, and put jumpers on the
-  passes' incremental global route as before the first route, so that the
-  passes end after one or two routes; then `make signoff` from an empty
-  build folder at the start of a session.
+  an empty build folder has not run to its end as one command (target 4,
+  three attempts). signoff-7: in-session passes, about 55 minutes each, with
+  the misses falling slowly (305, 16, 2 slew pins; 4, 11, 1 capacitance
+  misses; 713, 160, 52 antenna nets before passes 0, 1 and 2) and pass 2's
+  route stalled at 92 violations beside the SRAM of bank (1, odd), where
+  pass 1's antenna repeaters sat. signoff-8, held routes: the route of a
+  pass rewires nets that the pass did not touch (2,071 for pass 1's 561
+  changed nets), so each pass's route was tried with every other net held;
+  it stalled at 1,229 violations for pass 0's nets and at 553, then about
+  400 after letting go the nets near them, for pass 1's, where the
+  in-session route ended with 1 violation. signoff-8, diodes on the global route's
+  estimate before the first route: 364 antenna nets after it instead of 713,
+  for 1,860 more diodes before it; not adopted. Cause: each route of a
+  pass's changed nets moves other nets' wires, some of which then break the
+  antenna rule, and holding those wires in place leaves the router without
+  room at the pins beside them. Next: the antenna repeaters of the second
+  pass away from the SRAMs' pins (or a second diode round in their place),
+  then `make signoff` from an empty build folder at the very start of a
+  session; it needs about 4 to 4.5 hours, and the release run about 50
+  minutes more.
 - Release 1.1 area: 598,954 um2 of standard cells after the second repair
   pass (signoff-7), 2.6% below release 1.0's 615,256 against the 5% bar
   (584,494). Attempts: the flow's changes (10% repair margin, `clkbuf_8`
