@@ -16,13 +16,9 @@ include flow/views.mk
 include scripts/reports.mk
 
 # own tests
-.PHONY: ci gray-code held-route bench bench-cases depth unit-cells fifo-loop four-state check-flow scan-shift check-clock-tree
+.PHONY: ci gray-code bench bench-cases depth unit-cells fifo-loop four-state check-flow scan-shift check-clock-tree
 gray-code:
 	tests/gray_code/run.sh
-
-# the DEF rewrite of the repair passes' held route, on a small case and two bad inputs
-held-route:
-	tests/held_route/run.sh
 
 bench:
 	tb/build.sh
@@ -110,8 +106,7 @@ signoff: final
 	$(MAKE) THREADS=$(THREADS) cell-breakdown || status=1; \
 	exit $$status
 
-# CI, in two halves side by side. The simulation half: the pointer code test, the held route's DEF
-# rewrite test, the depth sweep, then
+# CI, in two halves side by side. The simulation half: the pointer code test, the depth sweep, then
 # the lock, the design description, every bench run, coverage and mutants. The flow half: the flow
 # through detailed placement, the floorplan targets and their failing cases, the flow checks and
 # their cases, the four-state check, the scan shift simulation on the placed netlist, and the early
@@ -121,7 +116,6 @@ ci:
 	$(MAKE) -j 2 -Oline THREADS=$(THREADS) ci-tests ci-flow
 ci-tests:
 	$(MAKE) gray-code
-	$(MAKE) held-route
 	$(MAKE) depth
 	signoff run signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 ci-flow:

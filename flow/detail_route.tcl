@@ -27,7 +27,6 @@ repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -allow_congestion
 puts "detail_route: [check_antennas] antenna nets after jumpers"
 
 route_block route
-set routed_in_session 1
 puts "detail_route: [rename_clashes] nets renamed"
 
 # clock balance and repair on the route's extraction, in the first pass

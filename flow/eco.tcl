@@ -1,10 +1,10 @@
 # Late changes on the routed database
 # The stage extracts the detailed route stage's database and runs the same repair passes on it. A
-# database that the route stage left clean passes through unchanged. This session has no router
-# state (an incremental detailed route in a new session stopped with DRT-1231 in release 1.0's
-# trials), so a pass here routes its changed nets with the other nets held, in a session of its own
-# (flow/held_route.tcl); that route stalled with hundreds of violations in the trials of run record
-# signoff-8, so a late change that needs it is expected to show them in this stage's log.
+# database that the route stage left clean passes through unchanged. A pass here routes its changed
+# nets incrementally after a global route of the whole block in this session. In release 1.0's
+# trials a route of changed nets in a new session stopped with DRT-1231 (run record eco-1); with the
+# global route first, a trial on this flow's routed database rerouted 52 nets in a new session
+# without that error, from 869 violations to 1 in 15 iterations (run record signoff-8).
 # ECO_IN and ECO_OUT name other databases for a trial.
 source flow/settings.tcl
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "build/flow/detail_route.odb"}]
@@ -32,6 +32,7 @@ stage_report eco
 
 if {$slew_misses + $cap_misses + $antennas > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
   remove_fillers
+  global_route -congestion_iterations 20 -allow_congestion
   repair_passes eco 3 ""
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect

@@ -134,11 +134,23 @@ Every held route stalled: the router fixes what lies between the routed nets,
 but where a routed net's pin access or path meets a held wire it can only
 move the routed net, and letting go the held nets near the violations (round
 2) made a route of a quarter of the block that stalled in the same way. The
-held route is not used in the detailed route stage (commit of this record):
-every pass there routes in the stage's own session again, as in signoff-7.
-It stays for the ECO stage, which has no router state of its own (DRT-1231 in
-a new session, run record eco-1), so a late change there is expected to show
-violations in that stage's log.
+held route is not in the flow any more (commit of this record; it stays in
+commits ceb3935 to c6fdeaf): every pass of the detailed route stage routes in
+the stage's own session, as in signoff-7.
+
+An incremental route in a new session
+-------------------------------------
+
+The ECO stage has no router state of its own, and in release 1.0's trials a
+route of changed nets in a new session stopped with DRT-1231 (run record
+eco-1). A trial on signoff-7's ``pass_2.odb`` in a new session: a global route
+of the whole block, ``global_route -start_incremental``, the wires of the 52
+antenna nets removed, ``-end_incremental``, detailed route. It ran without
+that error: 869 violations at the first iteration, 1 after 20, in 31 minutes
+(the held route of the same nets: 92), and 37 of the 52 nets still broke the
+antenna rule after it (no diode was added). The ECO stage now runs such a
+global route before its passes, which then route as the detailed route
+stage's do.
 
 Diodes on the global route's estimate
 -------------------------------------

@@ -50,7 +50,7 @@ pass stalled at 92 violations beside an SRAM. Run record signoff-8 measured
 why: the route of a pass's changed nets rewires about 2,000 nets that the
 pass did not touch. Routing a pass's nets with every other net held in place
 stalled with hundreds of violations in every trial, so the passes route
-in-session again, and the held route serves only the ECO stage.
+in-session as in signoff-7, and the held route is not in the flow.
 Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
 repeated eco-7's passes and signoff-6's slack, power and IR figures
 exactly.
@@ -86,11 +86,10 @@ Changes so far, each with its run record:
   run holds them; in that run the sign-off's comparison of the views is with
   a copy of themselves, and the release run at the recording commit compares
   them with a fresh build.
-- A pass in a session without the router's state (the ECO stage) routes its
-  changed nets with every other net held (`flow/held_route.tcl`,
-  `flow/held_route.py`, tested by `make held-route`), with the held wires as
-  obstructions for the global router (signoff-8). In trials it stalled with
-  hundreds of violations, so the detailed route stage does not use it.
+- The ECO stage, when it finds a miss, runs a global route of the whole
+  block in its own session before its repair passes, so that their
+  incremental routes run there (signoff-8: a trial rerouted 52 nets in a new
+  session without DRT-1231).
 
 Tried and dropped: virtual placer repairs (gpl-3), early sizing,
 gain-based buffering, removing the buffers that shorten no wire, and power
@@ -217,8 +216,7 @@ include it, so a run at another count rebuilds every stage.
 The `signoff` command (version 1.6d) is the sign-off and must be on PATH. The
 flow needs OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis and its KLayout
 technology generator), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 (`python3`, for
-the repair passes' held route and its test), and the sky130A kit in
+Verilog, KLayout's Python module (`$PYTHON_EXE`), and the sky130A kit in
 `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `make picture`
 uses ImageMagick's `convert`.
 
