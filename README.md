@@ -51,6 +51,7 @@ why: the route of a pass's changed nets rewires about 2,000 nets that the
 pass did not touch. Routing a pass's nets with every other net held in place
 stalled with hundreds of violations in every trial, so the passes route
 in-session as in signoff-7, and the held route is not in the flow.
+
 Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
 repeated eco-7's passes and signoff-6's slack, power and IR figures
 exactly.
