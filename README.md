@@ -62,7 +62,7 @@ exactly.
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route before diodes (groute-6); 598,954 um2 after the second repair pass, 2.6% below 1.0 (signoff-7); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.671 mW after the second repair pass, 4.1% below 1.0 (signoff-7), on a database that still has misses |
 | `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not met: 2 h 26 min to the start of the third repair pass, which was not the last (signoff-7); held routes of the passes stalled (signoff-8) |
-| CI | 20 minutes | about 26 minutes (1,559 s) | 663 s on the CI machine for commit 5388940; 794 s for `.ci/run` in a clean local clone of 583ee6e |
+| CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 794 s for `.ci/run` in a clean local clone of 583ee6e |
 
 Changes so far, each with its run record:
 
