@@ -165,14 +165,15 @@ proc cell_masters {state} {
 
 # repair passes on the route's own parasitics
 # Each pass extracts the routed block and counts slew, capacitance and antenna misses. Diodes go where a
-# routed wire breaks the antenna rule, and a net that still breaks it after its diodes gets a repeater.
+# routed wire breaks the antenna rule, also on a net that still breaks it after earlier diodes.
 # Long nets over a limit get repeaters along their path, and the repair takes the rest. The changed
 # nets are then routed again in the same session: a detailed route of changed nets in a new session
 # stopped with DRT-1231 on unchanged pins (run record eco-1). The first pass runs $first as well, and
-# always runs.
+# always runs. Violations that the last route left are routed again at the end.
 proc repair_passes {tag passes first} {
   global work
   set diode_nets [dict create]
+  set routed 0
   for {set pass 0} {1} {incr pass} {
     load_extraction $work/pass_$pass.odb
     set slew_misses [sta::max_slew_violation_count]
@@ -193,11 +194,17 @@ proc repair_passes {tag passes first} {
 
     set state [cell_state]
     set counts [pin_counts]
-    set again {}
+    set again 0
     foreach name $antennas {
-      if {[dict exists $diode_nets $name]} { lappend again $name } else { dict set diode_nets $name 1 }
+      if {[dict exists $diode_nets $name]} { incr again } else { dict set diode_nets $name 1 }
     }
-    if {[llength $antennas] > [llength $again]} {
+    # A net that breaks the rule again after its diodes gets more diodes, as a new one does. Pass 1 of
+    # signoff-7's second run put a repeater halfway along each such net instead: 23 of pass 2's 52
+    # antenna nets were those repeaters' nets (a repeater's input is a new small gate at the end of
+    # half the wire), and pass 2's route stalled beside the SRAM where several of them stood (run
+    # record signoff-8).
+    if {[llength $antennas]} {
+      puts "$tag: pass $pass, $again of [llength $antennas] antenna nets had diodes from an earlier pass"
       set before [diode_count]
       repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
       global_connect
@@ -210,7 +217,6 @@ proc repair_passes {tag passes first} {
       }
     }
     global_route -start_incremental
-    antenna_repeaters $again $tag
     if {$pass == 0 && $first ne ""} {
       uplevel #0 $first
     } else {
@@ -231,5 +237,55 @@ proc repair_passes {tag passes first} {
       puts "$tag: pass $pass changes nothing"
       break
     }
+    set routed 1
   }
+  if {$routed} {
+    clean_route $tag
+  }
+}
+
+# Violations that a route left, from its report: their number and the signal nets that they name.
+proc route_violations {tag} {
+  set block [ord::get_db_block]
+  set count 0
+  set nets [dict create]
+  set file [open build/flow/reports/${tag}_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type:} $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count [dict values $nets]]
+}
+
+# The passes end once the extraction finds no miss, but the route before that may have left
+# violations: signoff-7's pass 1 route ended with one short after its 20 iterations. The nets that the
+# violations name lose their wires and are routed again, twice at most.
+proc clean_route {tag} {
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [route_violations $tag] count nets
+    if {$count == 0} {
+      puts "$tag: the last route left no violation"
+      return
+    }
+    puts "$tag: the last route left $count violations on [llength $nets] nets, which are routed again"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -congestion_iterations 20 -allow_congestion
+    route_block $tag
+  }
+  puts "$tag: the last route left [lindex [route_violations $tag] 0] violations"
 }

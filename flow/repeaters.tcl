@@ -206,51 +206,6 @@ proc clock_net {net} {
   return 0
 }
 
-# a repeater halfway along each net that still breaks the antenna rule
-proc antenna_repeaters {names tag} {
-  global repeater_master
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    set driver ""
-    set far_x 0
-    set far_y 0
-    set farthest -1
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[$iterm isOutputSignal]} {
-        set driver [list $x $y]
-      } else {
-        lappend sinks [list $x $y]
-      }
-    }
-    if {$driver eq ""} continue
-    # A clock net keeps to its diodes: a repeater in a tree moves its sinks' arrival. A first run put
-    # repeaters on three core tree nets, and the hold slack fell from +0.040 to -3.298 ns once the
-    # long-net repeaters had followed them (run record signoff-7).
-    if {[clock_net $net]} {
-      puts "$tag: $name is a clock net, no repeater"
-      continue
-    }
-    foreach sink $sinks {
-      set distance [expr {abs([lindex $sink 0] - [lindex $driver 0]) + abs([lindex $sink 1] - [lindex $driver 1])}]
-      if {$distance > $farthest} {
-        set farthest $distance
-        set far_x [lindex $sink 0]
-        set far_y [lindex $sink 1]
-      }
-    }
-    set middle [list [ord::dbu_to_microns [expr {([lindex $driver 0] + $far_x) / 2}]] \
-      [ord::dbu_to_microns [expr {([lindex $driver 1] + $far_y) / 2}]]]
-    insert_buffer -buffer_cell $repeater_master -net [sta::find_net $name] -location $middle \
-      -buffer_name antenna_repeater -net_name antenna_repeater_net
-    puts "$tag: repeater on $name at $middle"
-  }
-}
-
 # Repeaters along the long nets that miss the slew or capacitance limit. On the routed block the
 # repair left such nets alone, since its Steiner estimate of them met the limit: inv_16, clkbuf_16
 # and buf_12 drivers on 600 to 900 um of routed wire had 1.0 to 2.9 ns of slew at ss (trial of this
