@@ -19,12 +19,19 @@ foreach {layer adjustment} {met1 0.35 met2 0.35 met3 0.0} {
 global_route -congestion_iterations 20 -allow_congestion -verbose
 
 # antennas before the route
-# Jumpers to a higher layer cost no cell, so they are the only repair on the global route. Diodes go
-# in after the detailed route, only where a routed wire breaks the rule: release 1.0 put 7,012 diodes
-# on the global route's estimate with a 30% margin, and only 184 of its routed nets then broke the rule.
+# Jumpers to a higher layer cost no cell, so they go first. Diodes then go where the estimate still
+# breaks the rule, with no ratio margin (release 1.0 used 30% and put 7,012 diodes there). Without
+# those diodes the first route left 713 antenna nets, the passes fell 713, 160, 52 and the third
+# pass's route stalled (signoff-7); with them, in a trial on 7 threads, 364, 120, 37, 9, 2 and 1, and
+# the five passes took 27, 25, 10, 9 and 6 minutes (run record signoff-10).
 puts "detail_route: [check_antennas] antenna nets on the global route"
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -allow_congestion
 puts "detail_route: [check_antennas] antenna nets after jumpers"
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
+global_connect
+puts "detail_route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] diodes on the estimate,\
+  [check_antennas] antenna nets after them"
 
 route_block route
 puts "detail_route: [rename_clashes] nets renamed"
@@ -44,8 +51,9 @@ set balance_and_repair {
   repair_timing -hold -hold_margin 0.05
 }
 
-# Five passes at most: in release 1.0's ECO stage a pass after the first changed only a few nets.
-repair_passes route 5 $balance_and_repair
+# Eight passes at most. A late pass changes few nets and its route is short: signoff-10's trial had one
+# antenna net left after five passes, the last three of 107, 23 and 8 changed nets.
+repair_passes route 8 $balance_and_repair
 check_antennas -report_file build/flow/reports/antennas.rpt
 
 # filler cells
