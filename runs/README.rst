@@ -82,3 +82,7 @@ the runs that decided something.
   the held route of a pass's changed nets (the global router's blind spot for
   special wiring, and why the route still stalled), diodes on the global
   route's estimate, and two stopped ``make signoff`` runs.
+* ``signoff-10.rst``: diodes on the global route's estimate and no antenna
+  repeaters, which end the detailed route stage's passes; the first 1.1
+  ``make signoff`` from an empty build folder to end (2 h 56 min), whose
+  sign-off run fails only the clock pins' slew at tt.

@@ -41,16 +41,17 @@ fixed.
 
 Release 1.1 recovers area and power through the flow, with the RTL,
 constraints and limits of release 1.0, and builds the block with one
-detailed route. Its flow is in this commit. No sign-off run has judged it,
-and release 1.0 stays the released design. No `make signoff` run from an
-empty build folder has reached the end of the detailed route stage. In
-signoff-7 the stage's repair passes each cost about 55 minutes and the
-antenna misses fell slowly (713, 160, 52 nets), and the route of the third
-pass stalled at 92 violations beside an SRAM. Run record signoff-8 measured
-why: the route of a pass's changed nets rewires about 2,000 nets that the
-pass did not touch. Routing a pass's nets with every other net held in place
-stalled with hundreds of violations in every trial, so the passes route
-in-session as in signoff-7, and the held route is not in the flow.
+detailed route. Its flow is in this commit. It is not signed off, and
+release 1.0 stays the released design. Its first `make signoff` from an
+empty build folder to run to the end, signoff-10b at commit 85ef0d2, took 2
+hours 56 minutes as one command on 8 threads: the detailed route stage
+ended its passes with no slew, capacitance or antenna miss, every own check
+passed, and the sign-off run passed 29 checks and failed one, `clocks`: at
+tt, 194 of the 10,212 clock pins have a slew over 150 ps, all of them behind
+15 `clkbuf_8` leaf buffers of 12 to 21 sinks (run record signoff-10). Going
+back to `clkbuf_16` leaves would cost about 3 mW of clock power, more than
+the power target leaves, so the fix to run next resizes or splits only the
+leaves over the bound. No release run has been made for 1.1.
 
 Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
 repeated eco-7's passes and signoff-6's slack, power and IR figures
@@ -58,10 +59,10 @@ exactly.
 
 | Target | Bar | Release 1.0 | Release 1.1 so far |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | not run |
-| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 583,595 um2 at global route before diodes (groute-6); 598,954 um2 after the second repair pass, 2.6% below 1.0 (signoff-7); not met |
-| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.671 mW after the second repair pass, 4.1% below 1.0 (signoff-7), on a database that still has misses |
-| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | not met: 2 h 26 min to the start of the third repair pass, which was not the last (signoff-7); held routes of the passes stalled (signoff-8) |
+| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | FAIL on `clocks` only (194 clock pins over 150 ps at tt, signoff-10b); no release run |
+| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 602,359 um2, 2.1% below 1.0 (signoff-10b); not met |
+| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.889 mW, 3.8% below 1.0 (signoff-10b), on a database that fails `clocks` |
+| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; not met until it ends SIGNOFF PASS |
 | CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 794 s for `.ci/run` in a clean local clone of 583ee6e |
 
 Changes so far, each with its run record:
@@ -75,7 +76,8 @@ Changes so far, each with its run record:
   20%; SRAM input buffers in the repair after placement.
 - Long nets (groute-6): repeaters along paths round the SRAMs at the global
   route stage, each taking only the loads beyond it.
-- Clock trees (cts-3): `clkbuf_8` leaf buffers instead of `clkbuf_16`.
+- Clock trees (cts-3): `clkbuf_8` leaf buffers instead of `clkbuf_16`;
+  15 of them fail the sign-off's clock slew at tt (signoff-10).
 - Scan enable (gpl-3): a tree built by position, with its worst arrival
   checked by `make scan-enable-timing`.
 - Sign-off IR fed at the strap ends (rebuild-1), and worst paths and power
@@ -90,12 +92,20 @@ Changes so far, each with its run record:
 - The ECO stage, when it finds a miss, runs a global route of the whole
   block in its own session before its repair passes, so that their
   incremental routes run there (signoff-8: a trial rerouted 52 nets in a new
-  session without DRT-1231).
+  session without DRT-1231; signoff-10: with a new diode, the route in a new
+  session still stopped with DRT-1231).
+- Diodes on the global route's estimate, with no margin, after the jumpers;
+  a net that breaks the antenna rule again after its diodes gets diodes
+  again instead of an antenna repeater; up to eight repair passes; and the
+  nets that the last route's violations name are routed again at the end
+  (signoff-10: the passes' antenna nets fell 364, 120, 37, 9, 2, 1 in a
+  trial, and the late passes took minutes).
 
 Tried and dropped: virtual placer repairs (gpl-3), early sizing,
 gain-based buffering, removing the buffers that shorten no wire, and power
-recovery (repair-1); held routes in the detailed route stage's passes, and
-diodes on the global route's estimate before the first route (signoff-8).
+recovery (repair-1); held routes in the detailed route stage's passes
+(signoff-8); antenna repeaters on nets that break the rule again
+(signoff-10).
 
 ## Targets
 
@@ -175,27 +185,30 @@ in `signoff/pending`.
 
 The block is routed once. The detailed route stage runs the global route
 again in its own session, puts jumpers where the global route breaks the
-antenna rule, routes in full, and then runs up to five repair passes on its
-own extraction: the first balances the clock trees, and every pass puts
-diodes where a routed wire breaks the antenna rule, repeaters on long nets
-and the repair's buffers where the extraction finds a miss, and routes only
-the changed nets again in the same session (a detailed route of changed nets
-in a new session stopped with DRT-1231, run record eco-1). The ECO stage that
-follows is for a late change on the routed database: it extracts the routed
-block and, if it finds a slew, capacitance, antenna or slack miss, runs the
-same passes; on a clean database it passes it through unchanged.
+antenna rule and diodes where its estimate still does, routes in full, and
+then runs up to eight repair passes on its own extraction: the first
+balances the clock trees, and every pass puts diodes where a routed wire
+breaks the antenna rule, repeaters on long nets and the repair's buffers
+where the extraction finds a miss, and routes only the changed nets again in
+the same session (a detailed route of changed nets in a new session stopped
+with DRT-1231, run records eco-1 and signoff-10). The nets that the last
+route's violations name are then routed again, twice at most. The ECO stage
+that follows is for a late change on the routed database: it extracts the
+routed block and, if it finds a slew, capacitance, antenna or slack miss,
+runs a global route and the same passes; on a clean database it passes it
+through unchanged. Its route in a new session is the weak part of the flow:
+in signoff-10's trial it stopped with DRT-1231 on a pin that it had not
+touched.
 
 Every stage writes its database and a content key of its inputs into
 `build/flow/`, so `make signoff` run again restarts at the first stage whose
-inputs changed or whose database is missing. On this flow the stages took
-about 8 minutes for global placement, 1 for the clock trees, 7 for the
-global route and 27 for the first detailed route (run records gpl-3, cts-3,
-groute-6 and route-5). Each repair pass extracts the block and routes the changed nets again,
-and costs about 55 minutes whatever their number (run record signoff-7:
-2,810, 561 and 157 changed nets), so the detailed route stage takes about 35
-minutes plus 55 for each pass; with three passes or more it does not fit
-`make signoff` into 5 hours. Release 1.0's flow (commit e4c7dcf) routed the block twice
-and took longer than a session; run record rebuild-1 gives its stage times.
+inputs changed or whose database is missing. In signoff-10b, from an empty
+build folder on 8 threads, synthesis through the global route took 14.5
+minutes, the detailed route stage 113 (a first route of 25 minutes, then
+seven passes of 24.5, 23.6, 9.8, 9.5, 5.3, 5.4 minutes and a last check), the
+ECO stage 98 seconds, and the whole `make signoff` 2 hours 56 minutes.
+Release 1.0's flow (commit e4c7dcf) routed the block twice and took longer
+than a session; run record rebuild-1 gives its stage times.
 
 Other targets: `make bench` (every bench run, including `read_end`, which
 the sign-off bench cannot hold, since it takes 12 runs at most), `make
@@ -240,7 +253,7 @@ uses ImageMagick's `convert`.
 ## State
 
 Release 1.0 is **signed off** at this level; the flow in this commit is
-release 1.1's, which no sign-off run has judged yet (see "Release 1.1"). The
+release 1.1's, whose sign-off run fails one check (see "Release 1.1"). The
 whole sign-off run signoff-6 (`signoff run signoff/screechowl_tdf.toml -j 4 --record`, at commit
 fe4034f) ends SIGNOFF PASS with 30 checks passed: bench, gate-level
 simulation, equivalence, RTL rules, coverage, mutants, placement, macros,
@@ -289,30 +302,25 @@ global route without overflow, DRC, LVS, antenna, IR drop and the views.
 
 Open, each with its figure:
 
-- Release 1.1: no sign-off run has judged its flow, and `make signoff` from
-  an empty build folder has not run to its end as one command (target 4,
-  three attempts). signoff-7: in-session passes, about 55 minutes each, with
-  the misses falling slowly (305, 16, 2 slew pins; 4, 11, 1 capacitance
-  misses; 713, 160, 52 antenna nets before passes 0, 1 and 2) and pass 2's
-  route stalled at 92 violations beside the SRAM of bank (1, odd), where
-  pass 1's antenna repeaters sat. signoff-8, held routes: the route of a
-  pass rewires nets that the pass did not touch (2,071 for pass 1's 561
-  changed nets), so each pass's route was tried with every other net held;
-  it stalled at 1,229 violations for pass 0's nets and at 553, then about
-  400 after letting go the nets near them, for pass 1's, where the
-  in-session route ended with 1 violation. signoff-8, diodes on the global route's
-  estimate before the first route: 364 antenna nets after it instead of 713,
-  for 1,860 more diodes before it; not adopted. Cause: each route of a
-  pass's changed nets moves other nets' wires, some of which then break the
-  antenna rule, and holding those wires in place leaves the router without
-  room at the pins beside them. Next: the antenna repeaters of the second
-  pass away from the SRAMs' pins (or a second diode round in their place),
-  then `make signoff` from an empty build folder at the very start of a
-  session; it needs about 4 to 4.5 hours, and the release run about 50
-  minutes more.
-- Release 1.1 area: 598,954 um2 of standard cells after the second repair
-  pass (signoff-7), 2.6% below release 1.0's 615,256 against the 5% bar
-  (584,494). Attempts: the flow's changes (10% repair margin, `clkbuf_8`
+- Release 1.1 sign-off: signoff-10b fails only `clocks` (194 clock pins
+  over 150 ps of slew at tt, behind 15 `clkbuf_8` leaves of 12 to 21 sinks;
+  run record signoff-10). Not yet fixed: `clkbuf_16` leaves throughout
+  would cost about 3 mW and leave the worst leaf at 152 ps on the same
+  wires, so the next run resizes or splits only the leaves over a bound.
+  `make signoff` from an empty build folder (target 4) now ends in 2 hours
+  56 minutes; it is met once that run ends SIGNOFF PASS. Its earlier
+  attempts: in-session passes that did not converge (signoff-7), held
+  routes (signoff-8), and diodes on the estimate with no antenna repeaters,
+  which made the passes converge (signoff-10). The release run follows a
+  passing run.
+- The ECO stage's route in a new session: on signoff-10's trial database it
+  stopped with DRT-1231 on a pin that it had not touched, after one diode.
+  A retry that removes that pin's net's wires (tried outside the flow) got
+  past the error, but the route then left 29 shorts after two clean-up
+  rounds. The detailed route stage does not need the ECO stage when it ends
+  clean, as in signoff-10b; a late change on the routed database does.
+- Release 1.1 area: 602,359 um2 of standard cells in signoff-10b, 2.1%
+  below release 1.0's 615,256 against the 5% bar (584,494). Attempts: the flow's changes (10% repair margin, `clkbuf_8`
   tree leaves, the `scan_en` tree by position, diodes only after the route:
   583,595 um2 at the global route, run records repair-1, cts-3, gpl-3,
   groute-6); the placer's and repair's own options (virtual repairs off,
@@ -322,7 +330,10 @@ Open, each with its figure:
   repair passes after the route add about 15,000 um2 (diodes 6,334, repair
   buffers 6,800, resized cells 1,350, repeaters 700), and the placer's own timing-driven repair
   keeps 7,714 buffers that no flow margin governs; synthesized cells are
-  450,430 um2 of the total and stay as synthesized.
+  450,430 um2 of the total and stay as synthesized. In signoff-10b the
+  diodes on the global route's estimate, which made the passes converge,
+  brought the diodes to 3,135 (7,845 um2, against 2,605 after signoff-7's
+  third pass).
 - The placed cell count is 58,154 against the planned 37,000 (7,012 of them
   antenna diodes), with the FIFO depth at its lower limit. The plan breaks it
   down by origin (for eco-6's database).
