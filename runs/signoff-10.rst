@@ -207,10 +207,22 @@ wires, one pin stayed over (152 ps on that worst leaf), and the clock
 group's power at tt rose from 18.8 to 21.8 mW (the timer's own activity).
 So going back to ``clkbuf_16`` leaves costs about 3 mW of the 0.59 mW that
 the power target has left (71.889 against 72.48), and still leaves the
-worst leaf at the limit. The fix to try next resizes, in the first repair
-pass, only the leaves whose sinks' slew on the route's extraction is over a
-bound set from this run's ratio of ss to tt slew, or splits the clusters of
-more than 12 sinks; neither has been run.
+worst leaf at the limit.
+
+The same sessions, at tt and at ss on the sign-off's parasitics, gave each
+of the 393 leaves' worst sink slew. The ratio of ss to tt lies between 1.55
+and 1.67, so a bound of 0.20 ns at ss on the flow's slow corner selects 62
+leaves and misses none whose tt slew is over 135 ps; at about 7.6 uW for
+each ``clkbuf_8`` made a ``clkbuf_16``, resizing those 62 would cost about
+0.5 mW. The worst leaves sit at their sinks' centroid, but their sinks
+spread far beyond the builder's 60 um cluster diameter: 126 by 46 um for
+``clkbuf_leaf_20_core_tap_row_1`` (21 sinks), 46 by 103 um, 73 by 86 um,
+and 217 by 35 um for ``clkbuf_leaf_6_core_tap_north_1`` (14 sinks, in the
+strip north of the banks). The wire, not the driver, then sets the slew,
+which is why a ``clkbuf_16`` alone leaves the worst leaf at 152 ps. The fix
+to run next splits such clusters (where the sinks' spread exceeds the
+diameter) or resizes the leaves over the bound, judged first on the global
+route's estimate against these figures; neither has been run.
 
 Targets after this run
 ----------------------
