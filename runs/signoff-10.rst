@@ -224,6 +224,15 @@ to run next splits such clusters (where the sinks' spread exceeds the
 diameter) or resizes the leaves over the bound, judged first on the global
 route's estimate against these figures; neither has been run.
 
+One trial at the clock tree stage only (``flow/cts.tcl`` on signoff-10b's
+detailed placement, on 8 threads): the same leaves' sink spread is there
+straight after the tree (114 of the 393 leaves with a sink bounding box
+over 100 um of half-perimeter, up to 292 um), so the builder does not hold
+its 60 um diameter. With a diameter of 40 um it built 607 leaves, of which
+66 were still over 100 um (up to 254 um): the spread falls by less than half
+for 214 more leaf buffers, whose power would be more than resizing the 62
+leaves above. That trial went no further.
+
 Targets after this run
 ----------------------
 
