@@ -656,10 +656,11 @@ because both modes set ``scan_en`` by case analysis, no timing check sees its
 delay.
 
 Release 1.1 changes the flow to recover area (run records gpl-3, repair-1,
-cts-3 and groute-6). Its global route database, before any diode and before
-the repair passes after the detailed route, is compared below with release
-1.0's final database (rebuild-1), both by ``make cell-breakdown``; the final
-breakdown of release 1.1 follows its first complete run.
+cts-3, groute-6 and signoff-10). Its global route database, before any diode
+and before the repair passes after the detailed route, and the final
+database of its first complete ``make signoff`` (signoff-10b, whose sign-off
+run fails only the clock pins' slew at tt) are compared below with release
+1.0's final database (rebuild-1), all by ``make cell-breakdown``.
 
 .. list-table::
    :header-rows: 1
@@ -667,45 +668,59 @@ breakdown of release 1.1 follows its first complete run.
    * - Origin
      - Release 1.0, final (cells, um\ :sup:`2`)
      - Release 1.1, global route (cells, um\ :sup:`2`)
+     - Release 1.1, signoff-10b final (cells, um\ :sup:`2`)
    * - synthesized logic
      - 37,440, 450,915
      - 37,440, 449,511
+     - 37,440, 450,583
    * - port and scan input buffers
      - 950, 8,504
      - 950, 8,454
+     - 950, 8,472
    * - ``scan_en`` tree
      - (among the repair buffers)
      - 464, 6,111
+     - 464, 6,541
    * - channel repeaters
      - 983, 7,493
      - 1,020, 7,699
+     - 1,020, 7,801
    * - repair buffers
      - 9,849, 94,045
      - 8,991, 75,080
+     - 9,299, 82,614
    * - SRAM input buffers and long-net repeaters
      - 523, 3,038
      - 816, 7,437
+     - 927, 9,109
    * - hold buffers
      - 16, 160
      - 10, 100
+     - 19, 190
    * - clock trees
      - 1,332, 33,370
      - 1,335, 29,019
+     - 1,335, 29,019
    * - tie cells
+     - 49, 184
      - 49, 184
      - 49, 184
    * - antenna diodes
      - 7,012, 17,547
      - 0, 0
+     - 3,135, 7,845
    * - standard cells
      - 58,154, 615,256
      - 51,075, 583,595
+     - 54,638, 602,359
 
 The repair buffers fall by 858 and 18,965 um\ :sup:`2`, mostly those that
 split long wires (``wire`` 1,230 against 1,819, ``load_slew`` 46 against
 299); the 7,714 ``place`` buffers of the placer's own repair stay. The
-diodes of release 1.1 go in only after its detailed route: 2,113 in the
-first repair pass of run record route-5.
+diodes of release 1.1 go in before and after its detailed route: in
+signoff-10b, 1,860 on the global route's estimate and 1,275 in the repair
+passes, and those passes add 308 repair buffers, 111 SRAM input buffers and
+long-net repeaters, and 9 hold buffers to the global route's cells.
 
 I/O budgets
 ~~~~~~~~~~~

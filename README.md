@@ -335,8 +335,9 @@ Open, each with its figure:
   brought the diodes to 3,135 (7,845 um2, against 2,605 after signoff-7's
   third pass).
 - The placed cell count is 58,154 against the planned 37,000 (7,012 of them
-  antenna diodes), with the FIFO depth at its lower limit. The plan breaks it
-  down by origin (for eco-6's database).
+  antenna diodes) in release 1.0, and 54,638 (3,135 diodes) in release 1.1's
+  signoff-10b, with the FIFO depth at its lower limit. The plan breaks both
+  down by origin.
 - Mutants: the last recorded draw (signoff-6) runs the twelve sign-off bench
   runs and leaves two survivors. The first removes the reset of the RMC
   buffer's read arbiter pointer (`read_first_q`). The pointer decides only
