@@ -114,8 +114,8 @@ port N's clock is stopped:
 * No AXI access waits on a port or a lane.
 
 After ``port_rst_n[N]`` is released, port N has rejoined when one whole symbol
-in either direction passes its link correctly. That symbol must start within
-three symbol periods of the release, which is 4,968 core cycles. The
+in either direction passes its link correctly, within the limit that the
+specification gives (Reset of one domain alone). The
 ``clock_restart`` run stops and restarts each port clock in turn at a random
 phase in mid-symbol, with the port reset asserted before or after the stop at
 random, and checks every tone of the other ports and of ``vec_ds``. It passed

@@ -175,15 +175,24 @@ Timing at the pins
 * An error beat is on ``vec_ds`` six cycles after its ``vec_us`` beat.
 * ``vec_ds_valid`` is low in every other cycle, and the other ``vec_ds`` outputs
   are then zero.
-* AXI reads of registers return in two to four configuration cycles; SRAM
-  windows take up to twenty.
+* AXI reads of registers return in two to four configuration cycles, and SRAM
+  window accesses in up to twenty, counted from the address handshake to the
+  first cycle of the response.
 * A pair that transfers on ``pN_ds`` is written into the port's FIFO on the
-  next ``clk_pN`` edge. Take E as the first core edge after that write. When
-  the lane is free, it takes the pair in the core cycle that begins at E + 2,
-  and the SRAM write edge in banks (N, even) and (N, odd) is E + 5. That is 6.5
-  to 7.5 core cycles after the transfer, or one cycle more when the
-  synchronizer resolves late. In an upstream period a ``vec_us`` beat takes the
-  bank's write port first, and the interlock can hold the lane.
+  next ``clk_pN`` edge if the FIFO has room and no earlier pair waits.
+  Otherwise it waits in the port engine with at most one other pair, while
+  ``pN_ds_ready`` is low, and is written as room comes back. ``pN_ds_ready``
+  rises after the edge that writes the last of them. A pair still waiting when
+  ``clk_pN`` stops reaches the lane only after the clock restarts.
+* Take E as the first core edge after a pair's FIFO write. When the lane is
+  free, it takes the pair in the core cycle that begins at E + 2, and the SRAM
+  write edge in banks (N, even) and (N, odd) is E + 5. For a pair written on
+  the edge after its transfer, that is 6.5 to 7.5 core cycles after the
+  transfer, or one cycle more when the synchronizer resolves late. A first pair
+  is taken three cycles later, at E + 5, and the lane takes at most one pair a
+  cycle, so the pairs behind it follow one a cycle until they are back at
+  E + 2. In an upstream period a ``vec_us`` beat takes the bank's write port
+  first, and the interlock can hold the lane.
 
 End of a downstream symbol
 --------------------------
@@ -217,9 +226,11 @@ on ``pN_ds``, measured from the rising core edge that starts its issue cycle:
 Registers
 ---------
 
-Every register is 32 bits at a word address. Unused bits read 0. Writes honour
-``axi_wstrb`` byte by byte. An address outside the map returns SLVERR and reads
-0.
+Every register is 32 bits at a word address. Address bits 1:0 are ignored.
+Unused bits read 0. Writes honour ``axi_wstrb`` byte by byte. A write to a
+read-only register answers OKAY and changes nothing, and a write to an upstream
+frame answers SLVERR and changes nothing. An address outside the map returns
+SLVERR and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +351,7 @@ Configuration registers reset to 0, except ``FRAME`` (``MF`` 4, ``MDS`` 2,
      - a ``vec_us`` beat in cycles 1,650 to 1,655
    * - 3
      - ``us_frame``
-     - a ``vec_us`` beat out of its symbol's frame
+     - a ``vec_us`` beat out of its symbol's frame, or while the scheduler is stopped
    * - 4
      - ``error_drop``
      - an error beat met a downstream beat
@@ -410,4 +421,4 @@ Where requests meet
      - the event wins and the bit stays set
    * - ``RMC_COMMIT`` set and the lane's end of symbol
      - commit bit
-     - the lane clears only the frame it sent; a commit after the lane joined stays for the next RMC symbol
+     - the lane clears only the frame it sent, and a commit while the bit is still set changes nothing. A commit during an RMC symbol that carries the idle frame stays for the next RMC symbol.

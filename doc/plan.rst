@@ -29,7 +29,8 @@ A *symbol period* is 1,656 core cycles (48 kHz). Its cycles are numbered 0 to
 1,655. A *TDD frame* is ``MF`` symbol periods, of which the first ``MDS`` are
 downstream and the rest upstream. A *superframe* is ``MSF`` TDD frames. The
 *common frame* is the block's own count of symbol periods, kept by the
-scheduler. The *tag* of a symbol is its common-frame symbol number modulo 16.
+scheduler from 0 at each start. The *tag* of a symbol is its common-frame
+symbol number modulo 16.
 
 Clocks, modes and resets
 ------------------------
@@ -112,13 +113,18 @@ Reset of one domain alone
   drops its symbol (and releases an RMC frame it was sending, as in
   `RMC frames`_), its upstream feed drops its symbols, and its turnaround
   interlock holds nothing. ``pN_ds_ready`` and ``pN_us_valid`` stay low while
-  the port engine is in reset or the flag is set. Registers, RMC frames,
-  sticky flags and the other three ports are not affected. The vectoring
-  stream goes on, with zero tones for port N while it has no data.
+  the port engine is in reset or the flag is set. Apart from that release, the
+  reset clears no register, RMC frame or sticky flag, and the other three
+  ports are not affected. The vectoring stream goes on, with zero tones for
+  port N while it has no data. While the port flag is set, these zero tones
+  set ``FLAGS.underrun[N]``, port N's error samples are zero, and an upstream
+  RMC frame whose last word is not yet written is dropped without a ready bit,
+  a count or ``FLAGS.rmc_us_drop[N]``.
 
 After the reset ends, the port is *rejoined* when one whole symbol in either
 direction passes its link correctly. That symbol must start within three symbol
-periods of the reset release.
+periods of the reset release, or of the clock restart if ``clk_pN`` starts
+after the release.
 
 Common frame
 ------------
@@ -133,19 +139,25 @@ Start
 Software writes ``START_COUNT`` and sets ``CTRL.enable``. The strobe that makes
 the strobe count equal ``START_COUNT`` starts the scheduler: the first symbol
 period of the first superframe begins four cycles after the cycle in which
-``sf_strobe`` is high. The superframe count starts at ``SF_PRESET`` and the probe
-index at ``PROBE.preset``. Both copies on the chip get the same future
+``sf_strobe`` is high. The first pair of period 0 may transfer from the cycle
+after the starting strobe. The superframe count starts at ``SF_PRESET`` and the
+probe index at ``PROBE.preset``. Both copies on the chip get the same future
 ``START_COUNT`` and presets, so they start on the same strobe whatever the order
 of the writes. A strobe is counted only when the core domain is out of reset,
 and the integration notes require the first strobe to come at least four core
 cycles after ``rst_n`` is released, so that both copies count it.
 
 Clearing ``CTRL.enable`` stops the scheduler at once. It then reads no banks,
-sends no beats, and the lanes discard every pair from the ports. A new start
-needs a new match of the strobe count.
+sends no beats, and the lanes discard every pair from the ports. Beats already
+issued and error beats already due still leave, within six cycles.
+``POSITION`` and ``PROBE_INDEX`` keep their last values. A new start needs a
+new match of the strobe count.
 
 Presets are read only at a start. A write to ``SF_PRESET`` or
-``PROBE.preset`` while the scheduler runs changes no counter.
+``PROBE.preset`` while the scheduler runs changes no counter. A write to any
+other configuration field but ``CTRL.enable`` while the scheduler runs takes
+effect at a time that is not defined, so software writes these fields while
+the scheduler is stopped.
 
 Strobe check
 ~~~~~~~~~~~~
@@ -155,8 +167,11 @@ superframe boundary. A strobe anywhere else realigns the scheduler: a new
 superframe begins four cycles after the strobe, the superframe count and the
 probe index advance by one as at any boundary, and ``FLAGS.realign`` is set.
 The counts of a new superframe are fixed three cycles before it begins, so a
-strobe one or two cycles late restarts the superframe that has just begun
-without advancing them a second time.
+strobe one or two cycles late (also one or two cycles after a realigning
+strobe) restarts the superframe that has just begun without advancing them a
+second time, while the symbol number advances, as at every period start. A
+downstream symbol that a lane joined before a realign keeps the kind and
+probe element it was joined with.
 
 Symbol kinds
 ~~~~~~~~~~~~
@@ -227,8 +242,8 @@ By the port's kind of the symbol:
 
 * data: the tones pass unchanged;
 * quiet: both tones are zero;
-* sync: tone ``t`` is the sync point of `Sync points`_ times the port's probe
-  element;
+* sync: tone ``t`` is the sync point of `Sync points and probe elements`_
+  times the port's probe element;
 * RMC: pairs ``RMC_START`` to ``RMC_START + 255`` carry the port's downstream
   RMC frame as QPSK (`RMC frames`_), and the other pairs pass unchanged.
 
@@ -259,9 +274,11 @@ every port, tone-major:
 ``vec_ds_first`` is set on beat 0, ``vec_ds_tag`` is the symbol's tag and
 ``vec_ds_error`` is clear. Port N's 64 bits are zero when lane N has not written
 that pair when its read address is issued (an *underrun*), and
-``FLAGS.underrun[N]`` is set. A pair counts as written from the third cycle
-after its SRAM write edge, when the lane's written pointer has passed it, so a
-pair written one or two cycles before its read also reads as zero. The ring holds a lead of up to one 256-pair block
+``FLAGS.underrun[N]`` is set. A read issued in the cycle that begins on the
+second core edge after the pair's SRAM write edge, or later, finds the pair
+(E + 7 for a pair taken at E + 2, as counted in the interface description,
+Timing at the pins), so a pair written one or two cycles before its read reads
+as zero. The ring holds a lead of up to one 256-pair block
 comfortably. The lane is held back on ``pN_ds_ready`` before it could
 overwrite a pair that has not been read, so a port that leads by more is slowed
 and loses nothing.
@@ -325,9 +342,12 @@ ready, so the engine must keep to these rules:
 
 A third beat in three cycles sets ``FLAGS.us_cadence``, a beat in cycles 1,650
 to 1,655 sets ``FLAGS.us_window``, and a beat in a downstream period, a beat
-after the 1,024th, a misplaced ``first`` or a wrong tag sets
-``FLAGS.us_frame``. Beats in a downstream period or after the 1,024th are not
-written. Any other beat is written, since the bus cannot stall.
+after the 1,024th, a misplaced ``first``, a wrong tag, or a beat while the
+scheduler is stopped sets ``FLAGS.us_frame``. Beats in a downstream period,
+after the 1,024th or while the scheduler is stopped are not written. Any other
+beat is written, since the bus cannot stall. The feed and upstream lane N take
+the first beat written in a period as beat 0, whatever its ``vec_us_first``
+and tag, and the port gets the symbol with the period's tag.
 
 Each beat passes an input register at the pins and a staging register beside
 each bank's write port, and is written to all eight banks at address
@@ -385,9 +405,10 @@ The probe store holds one byte per probe index, with port N's element in bits
 ``2N + 1 : 2N``: ``01`` is +1, ``11`` is -1, and ``00`` and ``10`` are 0. The
 element multiplies both parts of the point. The probe index starts at
 ``PROBE.preset``, advances by one at every superframe boundary and wraps after
-``PROBE.length_m1``. The scheduler reads the byte of the current superframe and
-of the next one, so that a lane that leads into a new superframe already has
-its element.
+``PROBE.length_m1``. A preset above ``PROBE.length_m1`` counts on to 1,023
+before it wraps to 0. The scheduler reads the byte of the current superframe
+and of the next one, so that a lane that leads into a new superframe already
+has its element.
 
 RMC frames
 ----------
@@ -403,10 +424,11 @@ Downstream, software writes the frame and then sets the port's commit bit.
 When lane N joins its RMC symbol it takes a committed frame; otherwise it sends
 the idle frame (all bits zero, every robust tone ``(+A, +A)``) and sets
 ``FLAGS.rmc_idle[N]``. When the symbol ends the lane clears the commit bit of
-the frame it sent. If the symbol ended early (`Lane framing`_) it also sets
-``FLAGS.rmc_abort[N]``. An AXI write to a committed frame is refused with
-SLVERR and changes nothing, so the lane never sends a torn frame and the two
-macro ports never write and read one word together.
+the frame it sent. If the symbol ended early (`Lane framing`_), or a stop or a
+port reset ended it, it also sets ``FLAGS.rmc_abort[N]``. An AXI write to a
+committed frame is refused with SLVERR and changes nothing, so the lane never
+sends a torn frame and the two macro ports never write and read one word
+together.
 
 Upstream, lane N writes its frame only if the port's ready bit is clear when
 the RMC symbol's beat 0 arrives. After word 31 it sets the ready bit and
