@@ -365,6 +365,7 @@ package tdf_model_pkg;
     bit               required[int];
     bit               truncate_allowed[int];
     logic [63:0]      pairs[int][];
+    bit               written[int][];
     int               current;
     int               next_pair;
     int               received[int];
@@ -384,11 +385,13 @@ package tdf_model_pkg;
       required[number] = is_required;
       truncate_allowed[number] = 1'b0;
       pairs[number] = new[PAIRS];
+      written[number] = new[PAIRS];
       received[number] = 0;
     endfunction
 
     function void set_pair(int number, int pair, logic [63:0] value);
       pairs[number][pair] = value;
+      written[number][pair] = 1'b1;
     endfunction
 
     // a port reset may cut every symbol not yet complete and skip any not yet joined
@@ -413,6 +416,7 @@ package tdf_model_pkg;
       required.delete();
       truncate_allowed.delete();
       pairs.delete();
+      written.delete();
       received.delete();
       complete_time.delete();
       current = -1;
@@ -459,7 +463,11 @@ package tdf_model_pkg;
           good = 1'b0;
         end
       end
-      if (data !== pairs[current][next_pair]) begin
+      // a pair that vec_us never wrote for this symbol, whatever it carries
+      if (!written[current][next_pair]) begin
+        failure = {failure, $sformatf("symbol %0d pair %0d was never written by vec_us, seen %h", current, next_pair, data)};
+        good = 1'b0;
+      end else if (data !== pairs[current][next_pair]) begin
         failure = {failure, $sformatf("symbol %0d pair %0d: expected %h, seen %h", current, next_pair,
                                       pairs[current][next_pair], data)};
         good = 1'b0;

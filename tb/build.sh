@@ -23,7 +23,12 @@ vec_us_rules:+test=vec_us_rules +seed=9
 axi:+test=axi +seed=10
 clock_stop:+test=clock_stop +seed=11
 zero_lead:+test=zero_lead +seed=12
-read_end:+test=read_end +seed=13"
+read_end:+test=read_end +seed=13
+feed_stop:+test=feed_stop +seed=14
+feed_realign:+test=feed_realign +seed=15
+feed_behind:+test=feed_behind +seed=16
+write_one:+test=write_one +seed=17
+framing_break:+test=framing_break +seed=18"
 
 wanted=" ${*:-all} "
 

@@ -30,6 +30,10 @@ module screechowl_tdf_tb;
   localparam int US_EITHER = 2;
   localparam int US_DISTURBED = 3;
 
+  // upstream symbol rules of single runs: may end short, or must arrive whole
+  localparam int US_RULE_CUT = 1;
+  localparam int US_RULE_WHOLE = 2;
+
   // run settings
   string test_name;
   int    seed;
@@ -327,7 +331,30 @@ module screechowl_tdf_tb;
   bit  vec_ds_check;
 
 
+  // stalls, cuts and symbol rules of single runs
+  int  sink_stall_from [4];
+  int  sink_stall_until [4];
+  int  us_halt_period;
+  int  us_halt_beats;
+  int  us_symbol_rule [int];
+  int  source_cut [int];
+  bit  source_jump [4];
+  int  us_report [$];
+  int  us_written_end [$];
+  logic [31:0] flags_seen;
+
+  // AXI responses: the first cycle in which bvalid or rvalid is high
+  int   bvalid_rise_cycle;
+  int   rvalid_rise_cycle;
+  logic bvalid_before;
+  logic rvalid_before;
+  int   write_latency;
+  int   read_latency;
+  int   answer_parity;
+
+
   bit software_run;
+  bit software_manual;
   bit software_busy;
   int software_next;
   bit ds_refresh [4];
@@ -528,6 +555,7 @@ module screechowl_tdf_tb;
     bit          kept_required [$];
     read_cycle = cycle;
     read_register(REG_FLAGS, value);
+    flags_seen |= value;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       required = 1'b0;
       allowed = flags_static_allowed[bit_index];
@@ -921,6 +949,15 @@ module screechowl_tdf_tb;
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
   endtask
 
+  always @(negedge clk_core) begin
+    if (axi_bvalid === 1'b1 && bvalid_before !== 1'b1)
+      bvalid_rise_cycle = cycle;
+    if (axi_rvalid === 1'b1 && rvalid_before !== 1'b1)
+      rvalid_rise_cycle = cycle;
+    bvalid_before = axi_bvalid;
+    rvalid_before = axi_rvalid;
+  end
+
   // ---------------------------------------------------------------------------------------------
   // memory shadows kept by the bench's software
 
@@ -1081,6 +1118,7 @@ module screechowl_tdf_tb;
     int          source_go_epoch;
     bit          source_advance;
     bit          source_now_eager;
+    bit          source_first_now;
     bit          source_stray;
     bit          stray_advance;
     int          stray_left;
@@ -1144,6 +1182,11 @@ module screechowl_tdf_tb;
         source_advance = 1'b0;
         source_pair++;
         source_valid = 1'b0;
+        if (source_cut.exists(4 * source_symbol + g) && source_pair >= source_cut[4 * source_symbol + g]) begin
+          source_last = source_symbol;
+          source_symbol = -1;
+          source_jump[g] = 1'b1;
+        end
       end
       if (stray_advance) begin
         stray_advance = 1'b0;
@@ -1172,13 +1215,16 @@ module screechowl_tdf_tb;
         source_symbol = -1;
       end else begin
         if (source_symbol == -1 || source_pair >= PAIRS) begin
-          number = (cycle >= segments[segment].start + 8) ? pick_symbol(current, source_eager[g]) : NEVER;
+          number = (cycle >= segments[segment].start + 8) ? pick_symbol(current, source_eager[g] || source_jump[g])
+                                                          : NEVER;
           if (number != NEVER && (port_rst_n[g] || source_eager[g])) begin
             source_symbol = number;
             source_pair = 0;
             source_last = number;
             source_now_eager = source_eager[g];
             source_eager[g] = 1'b0;
+            source_first_now = source_jump[g];
+            source_jump[g] = 1'b0;
             source_lead = zero_lead_port[g] ? random_range(0, 12) : lead_pairs[g];
             pair_sent_at[4 * number + g] = new[PAIRS];
             for (int pair = 0; pair < PAIRS; pair++)
@@ -1191,7 +1237,7 @@ module screechowl_tdf_tb;
           due = real'(issue_cycle(source_symbol, source_pair)) - 1.5 * real'(source_lead);
           if (source_pair == PAIRS - 1 && last_pair_offset.exists(4 * source_symbol + g))
             due = real'(issue_cycle(source_symbol, source_pair)) + last_pair_offset[4 * source_symbol + g];
-          if (source_now_eager || core_position() >= due) begin
+          if (source_now_eager || (source_first_now && source_pair == 0) || core_position() >= due) begin
             source_valid = 1'b1;
             source_first = (source_pair == 0);
             source_tag = 4'(tag_of(source_symbol));
@@ -1244,6 +1290,7 @@ module screechowl_tdf_tb;
       source_symbol = -1;
       source_pair = 0;
       source_last = -1;
+      source_first_now = 1'b0;
       source_advance = 1'b0;
       source_stray = 1'b0;
       stray_advance = 1'b0;
@@ -1267,6 +1314,10 @@ module screechowl_tdf_tb;
         pair_sent_at[4 * source_symbol + g][source_pair] = core_position();
         if (source_pair == 0)
           on_first_pair(g, source_symbol, cycle);
+        if (source_pair == 0 && source_first_now) begin
+          flag_event(FLAG_DS_FRAMING + g, 1'b1, cycle);
+          $display("note: port %0d first pair of period %0d follows a cut symbol", g, source_symbol);
+        end
         ds_pairs_sent[g]++;
         source_advance = 1'b1;
       end
@@ -1298,6 +1349,8 @@ module screechowl_tdf_tb;
       endcase
       if (sink_stall_period[g] >= 0 && period_at(cycle) == sink_stall_period[g]
           && cycle - period_start(sink_stall_period[g]) < STALL_CYCLES)
+        sink_ready = 1'b0;
+      if (cycle >= sink_stall_from[g] && cycle < sink_stall_until[g])
         sink_ready = 1'b0;
       sink_go = us_valid[g] === 1'b1 && sink_ready;
       sink_go_epoch = port_epoch[g];
@@ -1352,6 +1405,20 @@ module screechowl_tdf_tb;
       us_first_taken[4 * number + port] = cycle;
     if (number >= 0 && us_board[port].next_pair == PAIRS && us_board[port].received[number] == PAIRS)
       note_symbol_passed(port, real'(us_first_taken[4 * number + port]), "upstream");
+  endfunction
+
+  // a cut symbol that must end with the last pair that vec_us wrote
+  function automatic void check_written_end(int port, int number);
+    int written;
+    int taken;
+    written = 0;
+    foreach (us_beat_at[number][beat])
+      if (us_beat_at[number][beat] != NEVER)
+        written++;
+    taken = us_board[port].received.exists(number) ? us_board[port].received[number] : 0;
+    if (taken != written)
+      fail($sformatf("port %0d took %0d pairs of period %0d, expected the %0d that vec_us wrote", port, taken, number,
+                     written));
   endfunction
 
   // A delayed sink takes each upstream pair a set number of pair times after its vec_us beat.
@@ -1473,6 +1540,10 @@ module screechowl_tdf_tb;
           flag_event(FLAG_US_OVERRUN + port, 1'b1, period_start(number) + STALL_CYCLES);
         end
         key = 4 * number + port;
+        if (us_symbol_rule.exists(key) && us_symbol_rule[key] == US_RULE_CUT)
+          us_board[port].allow_cut(number);
+        if (us_symbol_rule.exists(key) && us_symbol_rule[key] == US_RULE_WHOLE)
+          us_board[port].required[number] = 1'b1;
         if (kind_of(number, port) == KIND_RMC) begin
           if (port_disturbed(port, at_cycle))
             us_rmc_decision[key] = US_DISTURBED;
@@ -1543,6 +1614,8 @@ module screechowl_tdf_tb;
           return;
         build_us_plan(number);
       end
+      if (number == us_halt_period && us_plan_next >= us_halt_beats)
+        return;
       if (us_plan_next < us_plan.size() && us_plan[us_plan_next] == period_cycle) begin
         drive_us_beat(number, us_plan_next, cycle, period_cycle);
         us_plan_next++;
@@ -2053,12 +2126,13 @@ module screechowl_tdf_tb;
       write_probe_byte(index, 8'(random_word()));
   endtask
 
-  // START_COUNT one ahead of the strobe count, enable, then the strobe; traffic for the given periods
-  task automatic start_scheduler(int periods);
+  // START_COUNT some strobes ahead of the strobe count, enable, then the strobes; traffic for the given
+  // periods. A parity of 0 or 1 puts the starting strobe in an even or odd cycle.
+  task automatic start_scheduler(int periods, int ahead = 1, int parity = -1);
     logic [31:0] count;
     read_register(REG_STROBE_COUNT, count);
     strobe_count_model = int'(count[15:0]);
-    start_count_model = (strobe_count_model + 1) % 65536;
+    start_count_model = (strobe_count_model + ahead) % 65536;
     write_register(REG_START_COUNT, 32'(start_count_model));
     write_register(REG_CTRL, 32'd1);
     enable_model = 1'b1;
@@ -2072,10 +2146,17 @@ module screechowl_tdf_tb;
       for (int port = 0; port < PORTS; port++)
         source_enable[port] = 1'b1;
       us_enable = 1'b1;
-      software_run = 1'b1;
+      software_run = !software_manual;
     end
     auto_strobe = 1'b1;
+    repeat (ahead - 1) begin
+      wait_cycles(4);
+      send_strobe();
+      wait_cycles(200);
+    end
     wait_cycles(4);
+    if (parity >= 0 && cycle % 2 != parity)
+      wait_cycles(1);
     send_strobe();
   endtask
 
@@ -2133,6 +2214,14 @@ module screechowl_tdf_tb;
         $display("note: port %0d longest ds_ready hold-off %0d (%0d in all), longest us_valid gap %0d (%0d in all) port cycles",
                  port, holdoff_worst[port], holdoff_total[port], gap_worst[port], gap_total[port]);
     end
+    foreach (us_report[index])
+      $display("note: port %0d took %0d pairs of period %0d", us_report[index] % 4,
+               us_board[us_report[index] % 4].received.exists(us_report[index] / 4)
+               ? us_board[us_report[index] % 4].received[us_report[index] / 4] : 0, us_report[index] / 4);
+    if (us_report.size() > 0)
+      $display("note: FLAGS.us_overrun read as %b", flags_seen[FLAG_US_OVERRUN +: PORTS]);
+    foreach (us_written_end[index])
+      check_written_end(us_written_end[index] % 4, us_written_end[index] / 4);
     $display("note: %0d downstream beats and %0d error beats checked, pairs sent %0d %0d %0d %0d", ds_beats_checked,
              error_beats_checked, ds_pairs_sent[0], ds_pairs_sent[1], ds_pairs_sent[2], ds_pairs_sent[3]);
     $display("note: longest AXI register read %0d, window access %0d configuration cycles", register_read_latency_max,
@@ -2818,6 +2907,473 @@ module screechowl_tdf_tb;
     finish_run(1'b0);
   endtask
 
+  // no sync or RMC symbols, so that only the framing of the links is judged
+  function automatic void plain_symbols();
+    cfg.sync_ds = 6'h3F;
+    cfg.sync_us = 6'h3F;
+    for (int port = 0; port < PORTS; port++)
+      set_port(port, 63, 63, 63);
+  endfunction
+
+  // Every port's symbol of the period may end short, at the last pair that vec_us wrote, and is reported.
+  function automatic void cut_symbol(int period);
+    for (int port = 0; port < PORTS; port++) begin
+      us_board[port].allow_cut(period);
+      us_report.push_back(4 * period + port);
+      us_written_end.push_back(4 * period + port);
+    end
+  endfunction
+
+  // Every feed has joined period 2 when the scheduler stops after 300 of its beats. The next run
+  // counts tags from 0 again, so its period 2 writes the same sequence numbers and slots.
+  task automatic test_feed_stop();
+    set_frame(4, 2, 1);
+    plain_symbols();
+    us_halt_period = 2;
+    us_halt_beats = 300;
+    traffic_setup(4);
+    while (!(us_plan_period == 2 && us_plan_next >= 300))
+      @(negedge clk_core);
+
+    // the symbol ends with pair 299 and the next pair is a first pair
+    cut_symbol(2);
+    $display("note: stop after beat %0d of period 2", us_plan_next - 1);
+    stop_scheduler();
+    wait_cycles(190);
+    us_halt_period = -1;
+    start_scheduler(8, 2);
+    finish_run(1'b0);
+  endtask
+
+  // A strobe two cycles after the 300th beat of period 2 starts a new superframe, and so a downstream
+  // period, four cycles later. The cut symbol ends with the last pair that vec_us wrote.
+  task automatic test_feed_realign();
+    int strobe_cycle;
+    set_frame(4, 2, 1);
+    plain_symbols();
+    traffic_setup(10);
+    while (!(us_plan_period == 2 && us_plan_next >= 300))
+      @(negedge clk_core);
+    strobe_cycle = us_beat_at[2][299] + 2;
+    while (cycle < strobe_cycle)
+      @(negedge clk_core);
+    cut_symbol(2);
+    send_strobe();
+    finish_run(1'b0);
+  endtask
+
+  // Feeds behind across a downstream period, with one downstream and three upstream periods a frame
+  task automatic test_feed_behind();
+    int release_one;
+    int release_three;
+    set_frame(4, 1, 1);
+    plain_symbols();
+    traffic_setup(13);
+    release_one = random_range(150, 250);
+    release_three = random_range(150, 250);
+
+    // Port 1's ready is low from cycle 1,400 of period 3 until early in period 5. Its unread pairs of
+    // period 3 stay in the ring, since lane 1 may not write over them in period 4 (where its own pairs
+    // can then miss their reads), and no write of period 5 reaches them before the port takes pairs
+    // again. So the port gets the rest of period 3 and then period 5 whole, with no overrun.
+    sink_stall_from[1] = period_start(3) + 1400;
+    sink_stall_until[1] = period_start(5) + release_one;
+    ds_loose[4 * 4 + 1] = 1'b1;
+
+    // Port 2 stays stalled until cycle 300 of period 7, so the writes of period 5 reach its unread
+    // pairs: a short symbol, the overrun flag, and then period 7 whole at the latest.
+    sink_stall_from[2] = period_start(3) + 1400;
+    sink_stall_until[2] = period_start(7) + 300;
+    ds_loose[4 * 4 + 2] = 1'b1;
+    us_symbol_rule[4 * 3 + 2] = US_RULE_CUT;
+    us_symbol_rule[4 * 5 + 2] = US_RULE_CUT;
+    us_symbol_rule[4 * 6 + 2] = US_RULE_CUT;
+    flag_event(FLAG_US_OVERRUN + 2, 1'b1, period_start(7) + 400);
+    for (int port = 1; port < PORTS; port++) begin
+      us_report.push_back(4 * 3 + port);
+      us_report.push_back(4 * 5 + port);
+      us_report.push_back(4 * 7 + port);
+    end
+    $display("note: port 1 ready low until cycle %0d of period 5, port 2 until cycle 300 of period 7", release_one);
+
+    // port 3's clock stopped as long as port 1's ready, with no reset
+    us_symbol_rule[4 * 5 + 3] = US_RULE_WHOLE;
+    wait_period(3, 1400);
+    port_clock_run[3] = 1'b0;
+    wait_port_stopped(3);
+    mark_port_loose(3, cycle);
+    wait_period(5, release_three);
+    port_clock_run[3] = 1'b1;
+    $display("note: port 3 clock stopped from cycle 1400 of period 3 to cycle %0d of period 5", release_three);
+    finish_run(1'b0);
+  endtask
+
+  // Port 1 sends pairs 0 to 800 of period 1 some 90 cycles ahead of their reads, and the first pair of
+  // period 2 one port cycle after pair 800. The pairs written before the break are read as sent.
+  task automatic test_framing_break();
+    set_frame(4, 3, 1);
+    plain_symbols();
+    cfg.read_start = 7'd20;
+    lead_pairs[1] = 60;
+    source_cut[4 * 1 + 1] = 801;
+    traffic_setup(4);
+    finish_run(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // write-one pulses against hardware events
+  //
+  // The interface description gives no core cycle for a register access, so these runs take a write to
+  // act in the core cycle in which its bvalid first rises, and that cycle alone for a write-one pulse,
+  // and a read to return the value of the core cycle before its rvalid rises. A hardware event in cycle
+  // E shows in its status bit from cycle E + 1. Where the specification gives no cycle for an event,
+  // reads placed cycle by cycle first find the delay from a known cycle to the first cycle in which
+  // the bit shows, which is the same in every symbol.
+
+  localparam int EVENT_READY = 0;
+  localparam int EVENT_CLEAR = 1;
+  localparam int DELAY_LIMIT = 31;
+
+  int event_low [2][4];
+  int event_high [2][4];
+  int commit_tests [2];
+  int release_tests;
+
+  task automatic push_at(int push_cycle, string what);
+    if (cycle > push_cycle)
+      fail($sformatf("%s: its access was due in cycle %0d", what, push_cycle));
+    while (cycle < push_cycle)
+      @(negedge clk_core);
+    #1;
+  endtask
+
+  // Pushes in even cycles meet the AXI server at one phase of clk_cfg, so each response comes a fixed
+  // number of cycles later.
+  task automatic measure_answers();
+    logic [31:0] value;
+    int          push;
+    wait_axi_idle();
+    push = cycle + 2 - cycle % 2;
+    push_at(push, "write latency");
+    write_register(REG_FLAGS, 32'd0);
+    write_latency = bvalid_rise_cycle - push;
+    push = cycle + 2 - cycle % 2;
+    push_at(push, "read latency");
+    read_register(REG_ID, value);
+    read_latency = rvalid_rise_cycle - push;
+    answer_parity = bvalid_rise_cycle % 2;
+    if (rvalid_rise_cycle % 2 != answer_parity)
+      fail($sformatf("write answered in cycle %0d and read in cycle %0d, not at one phase of clk_cfg",
+                     bvalid_rise_cycle, rvalid_rise_cycle));
+    $display("note: register writes answer %0d cycles and reads %0d cycles after an even push", write_latency,
+             read_latency);
+  endtask
+
+  // latest response cycle at or before the one wanted
+  function automatic int answer_before(int wanted);
+    return (wanted % 2 == answer_parity) ? wanted : wanted - 1;
+  endfunction
+
+  task automatic timed_write(logic [15:0] address, logic [31:0] value, int answer, string what);
+    push_at(answer - write_latency, what);
+    write_register(address, value);
+    if (bvalid_rise_cycle != answer)
+      fail($sformatf("%s: write answered in cycle %0d, expected %0d", what, bvalid_rise_cycle, answer));
+  endtask
+
+  task automatic timed_read(logic [15:0] address, int answer, output logic [31:0] value, input string what);
+    push_at(answer - read_latency, what);
+    read_register(address, value);
+    if (rvalid_rise_cycle != answer)
+      fail($sformatf("%s: read answered in cycle %0d, expected %0d", what, rvalid_rise_cycle, answer));
+  endtask
+
+  // delays still possible for each port: the bit shows from cycle base + delay
+  function automatic bit delays_known(int kind);
+    for (int port = 0; port < PORTS; port++)
+      if (event_low[kind][port] != event_high[kind][port])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Response cycle of a read that splits the ports' ranges of delays best, or -1. A read answered in
+  // cycle A shows the bit of a port whose delay is at most A - 1 - base.
+  function automatic int split_answer(int kind, int base [4]);
+    int best;
+    int best_score;
+    int score;
+    int shown;
+    int hidden;
+    best = -1;
+    best_score = 0;
+    for (int answer = base[0] - 8; answer <= base[PORTS - 1] + DELAY_LIMIT + 8; answer++) begin
+      score = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        shown = answer - base[port] - event_low[kind][port];
+        if (shown > event_high[kind][port] - event_low[kind][port] + 1)
+          shown = event_high[kind][port] - event_low[kind][port] + 1;
+        if (shown < 0)
+          shown = 0;
+        hidden = event_high[kind][port] - event_low[kind][port] + 1 - shown;
+        score += (shown < hidden) ? shown : hidden;
+      end
+      if (answer % 2 == answer_parity && score > best_score) begin
+        best = answer;
+        best_score = score;
+      end
+    end
+    return best;
+  endfunction
+
+  // commit cases left for read ends of this parity
+  function automatic bit commit_work(int read_end);
+    int base [4];
+    for (int port = 0; port < PORTS; port++)
+      base[port] = read_end;
+    if (delays_known(EVENT_CLEAR))
+      return commit_tests[read_end % 2] < 2;
+    return split_answer(EVENT_CLEAR, base) >= 0;
+  endfunction
+
+  // The four ports' units are alike, so every read narrows one delay for all of them. Ports that
+  // differed would leave no delay that fits, or fail the cases that follow.
+  function automatic void narrow(int kind, int base [4], int answer, logic [3:0] shown, string what);
+    int low;
+    int high;
+    low = event_low[kind][0];
+    high = event_high[kind][0];
+    for (int port = 0; port < PORTS; port++) begin
+      if (shown[port] && answer - 1 - base[port] < high)
+        high = answer - 1 - base[port];
+      if (!shown[port] && answer - base[port] > low)
+        low = answer - base[port];
+    end
+    if (low > high)
+      fail($sformatf("%s: no delay fits every port (read answered %0d cycles after port 0's base, bits %b)", what,
+                     answer - base[0], shown));
+    for (int port = 0; port < PORTS; port++) begin
+      event_low[kind][port] = low;
+      event_high[kind][port] = high;
+    end
+  endfunction
+
+  // FLAGS.realign is decided in the cycle after the strobe, three cycles before the new superframe.
+  task automatic flags_race();
+    int          answer;
+    int          strobe_cycle;
+    int          decided;
+    logic [31:0] value;
+    bit          expected;
+    for (int offset = -2; offset <= 1; offset++) begin
+      wait_cycles(400);
+      answer = answer_before(cycle + 200);
+      strobe_cycle = answer + offset - 1;
+      fork
+        timed_write(REG_FLAGS, 32'h1, answer, "FLAGS clear");
+        begin
+          while (cycle < strobe_cycle)
+            @(negedge clk_core);
+          send_strobe();
+        end
+      join
+      decided = strobe_cycle + 1;
+      expected = decided >= answer;
+      wait_cycles(16);
+      read_register(REG_FLAGS, value);
+      if (value[FLAG_REALIGN] !== expected)
+        fail($sformatf("FLAGS.realign reads %b, expected %b: cleared in cycle %0d, realignment decided in cycle %0d",
+                       value[FLAG_REALIGN], expected, answer, decided));
+      else
+        $display("note: FLAGS clear in cycle %0d, realignment decided %0d cycles later: bit %b", answer, decided - answer,
+                 value[FLAG_REALIGN]);
+      write_register(REG_FLAGS, 32'h1);
+    end
+  endtask
+
+  // The lane clears the commit bit when its RMC symbol ends with the read, pair 1,023 never arriving.
+  task automatic commit_race(int number);
+    int          base [4];
+    int          read_end;
+    int          phase;
+    int          answer;
+    int          clear;
+    int          offset;
+    int          found;
+    logic [31:0] value;
+    bit          expected;
+    read_end = issue_cycle(number, PAIRS - 1);
+    phase = read_end % 2;
+    for (int port = 0; port < PORTS; port++)
+      base[port] = read_end;
+    if (!delays_known(EVENT_CLEAR)) begin
+      answer = split_answer(EVENT_CLEAR, base);
+      if (answer >= 0) begin
+        timed_read(REG_STATUS, answer, value, "commit bit calibration");
+        narrow(EVENT_CLEAR, base, answer, ~value[11:8], "commit bit clear");
+      end
+    end else if (commit_tests[phase] < 2) begin
+      // the commit from two cycles before the lane's clear to one after: two of them fit this phase
+      clear = read_end + event_low[EVENT_CLEAR][0] - 1;
+      found = 0;
+      offset = -3;
+      while (found <= commit_tests[phase]) begin
+        offset++;
+        if ((clear + offset) % 2 == answer_parity)
+          found++;
+      end
+      answer = clear + offset;
+      timed_write(REG_RMC_COMMIT, 32'hF, answer, "RMC_COMMIT");
+      while (cycle < read_end + 40)
+        @(negedge clk_core);
+      read_register(REG_STATUS, value);
+      for (int port = 0; port < PORTS; port++) begin
+        expected = answer >= read_end + event_low[EVENT_CLEAR][port];
+        if (value[8 + port] !== expected)
+          fail($sformatf("port %0d commit bit %b, expected %b: RMC_COMMIT in cycle %0d, lane clear in cycle %0d (period %0d)",
+                         port, value[8 + port], expected, answer, read_end + event_low[EVENT_CLEAR][port] - 1, number));
+      end
+      $display("note: RMC_COMMIT %0d cycles after the lane clear: commit bits %b", answer - clear, value[11:8]);
+      commit_tests[phase]++;
+    end
+
+    // every frame committed again before the next RMC symbol
+    while (cycle < read_end + 64)
+      @(negedge clk_core);
+    write_register(REG_RMC_COMMIT, 32'hF);
+    for (int port = 0; port < PORTS; port++)
+      commit_shadow[port] = 1'b1;
+  endtask
+
+  // Each port's upstream frame completes after its last robust pair, one or two cycles after the
+  // port before it.
+  task automatic release_race(int number);
+    int          base [4];
+    int          robust_end;
+    int          last;
+    int          answer;
+    int          target;
+    int          port_index;
+    logic [31:0] value;
+    bit          expected;
+    while (us_plan_period != number)
+      @(negedge clk_core);
+    last = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      robust_end = int'(cfg.rmc_start[port]) + RMC_PAIRS - 1;
+      base[port] = period_start(number) + us_plan[robust_end];
+      if (base[port] > last)
+        last = base[port];
+    end
+    if (!delays_known(EVENT_READY)) begin
+      answer = split_answer(EVENT_READY, base);
+      if (answer >= 0) begin
+        timed_read(REG_STATUS, answer, value, "ready bit calibration");
+        narrow(EVENT_READY, base, answer, value[15:12], "ready bit set");
+      end
+    end else if (release_tests < 3) begin
+      // the release in the cycle in which a port's frame completes, for the first and the last port
+      // that fit, then one cycle before a frame completes
+      answer = -1;
+      for (int step = 0; step < PORTS; step++) begin
+        port_index = (release_tests == 1) ? PORTS - 1 - step : step;
+        target = base[port_index] + event_low[EVENT_READY][port_index] - ((release_tests == 2) ? 2 : 1);
+        if (answer < 0 && target % 2 == answer_parity)
+          answer = target;
+      end
+      if (answer < 0)
+        fail("no frame completes in a cycle that a release can reach");
+      timed_write(REG_RMC_RELEASE, 32'hF, answer, "RMC_RELEASE");
+      while (cycle < last + DELAY_LIMIT + 8)
+        @(negedge clk_core);
+      read_register(REG_STATUS, value);
+      for (int port = 0; port < PORTS; port++) begin
+        expected = base[port] + event_low[EVENT_READY][port] - 1 >= answer;
+        if (value[12 + port] !== expected)
+          fail($sformatf("port %0d ready bit %b, expected %b: RMC_RELEASE in cycle %0d, frame completed in cycle %0d (period %0d)",
+                         port, value[12 + port], expected, answer, base[port] + event_low[EVENT_READY][port] - 1, number));
+      end
+      $display("note: RMC_RELEASE in cycle %0d, frames complete %0d %0d %0d %0d cycles later: ready bits %b", answer,
+               base[0] + event_low[EVENT_READY][0] - 1 - answer, base[1] + event_low[EVENT_READY][1] - 1 - answer,
+               base[2] + event_low[EVENT_READY][2] - 1 - answer, base[3] + event_low[EVENT_READY][3] - 1 - answer,
+               value[15:12]);
+      release_tests++;
+    end
+
+    // every ready bit clear again before the next RMC symbol
+    while (cycle < last + DELAY_LIMIT + 32)
+      @(negedge clk_core);
+    write_register(REG_RMC_RELEASE, 32'hF);
+  endtask
+
+  task automatic test_write_one();
+    int frames;
+    int number;
+    int read_end;
+    frames = 12;
+
+    // FLAGS.realign against its clear, with no traffic
+    set_frame(4, 2, 1);
+    plain_symbols();
+    write_configuration();
+    start_scheduler(0);
+    wait_period(0, 300);
+    measure_answers();
+    flags_race();
+
+    // the realignments of the race are judged there alone
+    write_register(REG_FLAGS, 32'h1);
+    flag_event_cycle[FLAG_REALIGN].delete();
+    flag_event_required[FLAG_REALIGN].delete();
+    stop_scheduler();
+
+    // Every downstream period is an RMC symbol that ends with its read, and every upstream period an
+    // RMC symbol whose frames complete on the four ports one or two cycles apart. vec_us ends early
+    // enough for the feeds to drain before a strobe one cycle early moves the frame by a cycle, which
+    // puts the lanes' clear in the other phase of clk_cfg.
+    set_frame(2, 1, 1);
+    for (int port = 0; port < PORTS; port++) begin
+      set_port(port, 0, 1, 63);
+      cfg.rmc_start[port] = 10'(1 + port);
+      for (int kind = 0; kind < 2; kind++) begin
+        event_low[kind][port] = 0;
+        event_high[kind][port] = DELAY_LIMIT;
+      end
+    end
+    commit_tests = '{0, 0};
+    release_tests = 0;
+    us_start_high = 60;
+    write_configuration();
+    commit_all_frames();
+    software_manual = 1'b1;
+    start_scheduler(2 * frames);
+    for (number = run_base_number; number < run_base_number + 2 * frames; number += 2)
+      for (int port = 0; port < PORTS; port++)
+        last_pair_offset[4 * number + port] = 30.0;
+    number = run_base_number;
+    while (number < run_base_number + 2 * frames
+           && !(commit_tests[0] == 2 && commit_tests[1] == 2 && release_tests == 3)) begin
+      read_end = issue_cycle(number, PAIRS - 1);
+      commit_race(number);
+      release_race(number + 1);
+      if (!commit_work(read_end) && commit_work(read_end + 1)) begin
+        while (cycle < period_start(number + 2) - 5)
+          @(negedge clk_core);
+        send_strobe();
+      end
+      number += 2;
+    end
+
+    // no traffic after the last upstream symbol raced
+    source_limit = number - 1;
+    us_limit = source_limit;
+    if (commit_tests[0] != 2 || commit_tests[1] != 2 || release_tests != 3)
+      fail($sformatf("write-one cases not finished: %0d and %0d commit cases, %0d release cases", commit_tests[0],
+                     commit_tests[1], release_tests));
+    $display("note: lane clear shows %0d cycles after the read end, ready %0d cycles after the last robust beat",
+             event_low[EVENT_CLEAR][0], event_low[EVENT_READY][0]);
+    finish_run(1'b0);
+  endtask
+
   // one process per run keeps each process small enough to compile quickly
   bit bench_ready;
 
@@ -2902,9 +3458,40 @@ module screechowl_tdf_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "feed_stop")
+      test_feed_stop();
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "feed_realign")
+      test_feed_realign();
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "feed_behind")
+      test_feed_behind();
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "write_one")
+      test_write_one();
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "framing_break")
+      test_framing_break();
+  end
+
+  initial begin
+    wait (bench_ready);
     case (test_name)
       "workload", "clock_restart", "port_reset", "core_reset", "rmc", "sync", "turnaround", "strobe", "vec_us_rules",
-      "axi", "clock_stop", "zero_lead", "read_end": ;
+      "axi", "clock_stop", "zero_lead", "read_end", "feed_stop", "feed_realign", "feed_behind", "write_one",
+      "framing_break": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -2960,7 +3547,18 @@ module screechowl_tdf_tb;
       ds_refresh[port] = 1'b1;
       us_release[port] = 1'b1;
       us_board[port] = new(port);
+      sink_stall_from[port] = NEVER;
+      sink_stall_until[port] = NEVER;
+      source_jump[port] = 1'b0;
     end
+    us_halt_period = -1;
+    us_halt_beats = PAIRS;
+    flags_seen = '0;
+    bvalid_rise_cycle = -1;
+    rvalid_rise_cycle = -1;
+    write_latency = -1;
+    read_latency = -1;
+    answer_parity = -1;
     foreach (probe_shadow[index])
       probe_shadow[index] = '0;
     sync_stream = sync_bit_stream();
@@ -2968,6 +3566,7 @@ module screechowl_tdf_tb;
     default_configuration();
     ds_refresh_words = 4;
     flags_every_period = 1'b0;
+    software_manual = 1'b0;
     flags_static_allowed = '0;
     flags_last_clear = 0;
     software_next = 0;
