@@ -363,7 +363,7 @@ Configuration registers reset to 0, except ``FRAME`` (``MF`` 4, ``MDS`` 2,
      - port N's downstream link broke the symbol framing
    * - 19:16
      - ``us_overrun``
-     - feed N fell more than 504 pairs behind
+     - ``vec_us`` overran pairs that feed N had not read (Specification, Upstream feed)
    * - 23:20
      - ``rmc_idle``
      - port N's RMC symbol carried the idle frame
@@ -419,6 +419,9 @@ Where requests meet
    * - ``FLAGS`` clear and a new event
      - one flag bit
      - the event wins and the bit stays set
+   * - ``RMC_RELEASE`` and an upstream frame's last word
+     - ready bit
+     - the frame wins and the bit stays set
    * - ``RMC_COMMIT`` set and the lane's end of symbol
      - commit bit
      - the lane clears only the frame it sent, and a commit while the bit is still set changes nothing. A commit during an RMC symbol that carries the idle frame stays for the next RMC symbol.

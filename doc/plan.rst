@@ -229,6 +229,9 @@ clear. A pair with ``first`` set ends the symbol early and is taken as a new
 first pair; a pair with another tag ends the symbol and is dropped. Both set
 ``FLAGS.ds_framing[N]``. Pairs that arrive while the lane is not joined are
 dropped. While the scheduler is stopped, every pair is dropped without a flag.
+A first pair that does not follow a whole symbol is taken only once the read
+has passed every pair that the lane has written, so that those pairs are still
+read, and the port waits on ``pN_ds_ready`` until then.
 
 The lane ends its symbol when pair 1,023 is written, or when the common-frame
 read of that symbol has finished, whichever is first. It then waits for the
@@ -299,8 +302,8 @@ directions:
   upstream period it advances with the beats; in a downstream period it is the
   first sequence number of the next period.
 * ``FR`` is the next pair that feed N will read, and ``FE`` the end of the
-  last upstream symbol that the feed has joined. The feed has pending pairs
-  while ``FR`` is below ``FE``.
+  run of consecutive sequence numbers that it is reading (`Upstream feed`_).
+  The feed has pending pairs while ``FR`` is below ``FE``.
 
 The *consumer pointer* ``CP`` of port N is the least of ``VR``, ``VW`` and, while
 the feed has pending pairs, ``FR``. Lane N may write sequence number ``s`` only
@@ -316,7 +319,8 @@ A pointer that a reader checks advances only on the SRAM write edge of the
 pair it covers, and the reader checks it when it issues the read address, so
 the two ports of a bank never touch one address on the same edge. The
 downstream read of sequence number ``r`` happens only if lane N's written
-pointer has passed ``r``, and the feed reads ``r`` only if ``VW`` has passed it.
+pointer has passed ``r``, and the feed reads ``r`` only if ``VW`` has passed it
+or ``vec_us`` has left the symbol of ``r`` after writing it.
 
 At the largest lead (256 pairs downstream) and the largest lag (256 pairs
 upstream), the interlock holds ``pN_ds_ready`` low for at most 120 port cycles
@@ -357,17 +361,31 @@ priority at the bank's write port; lane N uses the cycles that it leaves free.
 Upstream feed
 ~~~~~~~~~~~~~
 
-Feed N joins an upstream symbol when its beat 0 is written and port N's flag is
-clear. It reads port N's two banks behind ``VW`` and fills the upstream FIFO,
-through a prefetch buffer of three pairs that covers the bank read in its loop.
-The read port is shared with the downstream read, which has priority. The port
-engine drives ``pN_us_*`` from the FIFO: pair 0 with ``pN_us_first`` set, every
-pair with the symbol's tag, the tones unchanged. If the next ``vec_us`` write comes within eight slots of ``FR`` in the ring
-(``VW - FR`` modulo 512 at least 504, with ``VW`` ahead of ``FR``), the feed
-drops the rest of its pending symbols, sets ``FLAGS.us_overrun[N]`` and joins
-again at the next upstream symbol. The distance is taken modulo the ring
-because ``VW`` jumps by whole symbols at a period start, which moves no write
-closer to an unread pair. The port then sees a short symbol followed by a first pair.
+Feed N joins an upstream symbol when its beat 0 is written, the scheduler runs
+and port N's flag is clear. It reads port N's two banks behind ``VW`` and fills
+the upstream FIFO, through a prefetch buffer of three pairs that covers the bank
+read in its loop. The read port is shared with the downstream read, which has
+priority. The port engine drives ``pN_us_*`` from the FIFO: pair 0 with
+``pN_us_first`` set, every pair with the symbol's tag, the tones unchanged.
+
+A symbol ends with the last beat written in its period, counting a beat that is
+still on its way from the pins to the banks at the next period start. A realign
+that cuts an upstream symbol, or a period with fewer than 1,024 beats, therefore
+gives a short symbol, whose written pairs the feed still reads. A symbol that
+starts while the feed still has pairs of an earlier one to read, for example
+after a downstream period, follows them from its first pair. Clearing
+``CTRL.enable`` drops the pending symbols at once. The port gets the pairs
+already read, and its next pair is a first pair of the next run.
+
+The feed is overrun when the next ``vec_us`` write would reach a pair that it
+has not read, or one of the eight slots before ``FR``. While ``vec_us`` writes
+the run that the feed is reading, that is ``VW - FR`` of 504 or more. Once
+``vec_us`` has left the run, the next write goes to slot ``VW mod 512`` of a
+later symbol, starting at slot 0, and is checked against the pending pairs in
+every cycle of an upstream period. An overrun drops the pending symbols, however
+many symbols behind the feed is, and sets ``FLAGS.us_overrun[N]``. The feed
+joins again at the next upstream symbol, so the port sees a short symbol
+followed by a first pair.
 
 Upstream lanes
 ~~~~~~~~~~~~~~

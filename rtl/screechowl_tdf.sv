@@ -296,6 +296,7 @@ module screechowl_tdf #(
   logic [255:0] beat_data;
   logic         beat_sync;
   seq_t         vw;
+  seq_t         vw_end;
   logic         us_start;
   seq_t         us_start_seq;
   logic         us_cadence_event;
@@ -322,6 +323,7 @@ module screechowl_tdf #(
     .beat_data      (beat_data),
     .beat_sync      (beat_sync),
     .vw             (vw),
+    .vw_end         (vw_end),
     .us_start       (us_start),
     .us_start_seq   (us_start_seq),
     .cadence_event  (us_cadence_event),
@@ -508,7 +510,11 @@ module screechowl_tdf #(
       .clk           (clk_core),
       .rst_n         (core_rst_n),
       .flush         (port_flag[n]),
+      .running       (running),
+      .period_start  (period_start),
+      .cur_ds        (cur_ds),
       .vw            (vw),
+      .vw_end        (vw_end),
       .us_start      (us_start),
       .us_start_seq  (us_start_seq),
       .rd_req        (feed_rd_req[n]),

@@ -25,6 +25,7 @@ module tdf_beat_in
   output logic [255:0] beat_data,
   output logic         beat_sync,
   output seq_t         vw,
+  output seq_t         vw_end,
   output logic         us_start,
   output seq_t         us_start_seq,
   output logic         cadence_event,
@@ -121,6 +122,11 @@ module tdf_beat_in
   end
 
   assign vw = vw_restart ? vw_base : vw_q;
+
+  // end of the written beats at a period start
+  // The beats that VW has not counted yet still reach the banks, so they count for the period that
+  // ends.
+  assign vw_end = vw_q + SEQ_BITS'(written_q) + SEQ_BITS'(beat_valid);
 
   // beat history for the cadence check
   logic valid_d1_q;

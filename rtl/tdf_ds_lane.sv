@@ -199,11 +199,14 @@ module tdf_ds_lane
   logic end_symbol;
   logic end_early;
   logic idle_expire;
+  logic join_held;
+  logic join_wait;
 
   always_comb begin
     head_take   = 1'b0;
     evaluate    = 1'b0;
     take_symbol = 1'b0;
+    join_wait   = 1'b0;
     framing     = 1'b0;
     late_drop   = 1'b0;
     load        = 1'b0;
@@ -222,11 +225,13 @@ module tdf_ds_lane
           head_take = 1'b1;
         end else if (!eval_q) begin
           evaluate = 1'b1;
-        end else if (join_ok_q) begin
-          take_symbol = 1'b1;
-        end else begin
+        end else if (!join_ok_q) begin
           head_take = 1'b1;
           framing   = 1'b1;
+        end else if (join_held) begin
+          join_wait = 1'b1;
+        end else begin
+          take_symbol = 1'b1;
         end
       end
     end else if (!fresh_q) begin
@@ -289,7 +294,7 @@ module tdf_ds_lane
       join_kind_q       <= join_next ? next_period.kind : cur_period.kind;
       join_element_q    <= join_next ? next_period.element : cur_period.element;
       join_contiguous_q <= complete_q && (head_q.tag == tag_q + 4'd1);
-    end else if (head_take || take_symbol) begin
+    end else if (head_take || take_symbol || join_wait) begin
       eval_q <= 1'b0;
     end
   end
@@ -561,6 +566,18 @@ module tdf_ds_lane
 
   assign written_base  = {base_tag_q, 10'd0};
   assign written_count = count_q;
+
+  // range restart hold
+  // A first pair that would restart the range waits until the read has passed every pair written or
+  // on its way to the banks, or those pairs would read as zero. The range ends at the expected pair,
+  // or after the last symbol if it ended whole. The pair is evaluated again while it waits, because
+  // the wait can cross a period boundary.
+  logic range_filled;
+  logic range_read;
+
+  assign range_filled = (count_q != '0) || granted_q || (wr_valid_q && wr_counted_q);
+  assign range_read   = complete_q ? read_end_q : late_q[0];
+  assign join_held    = range_filled && !range_read && !(join_contiguous_q && complete_q);
 
   // events
   logic framing_q;

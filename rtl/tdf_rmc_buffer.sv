@@ -65,18 +65,29 @@ module tdf_rmc_buffer
   endfunction
 
   // frame status bits
+  // The commit and release pulses last one clk_cfg cycle, which is two core cycles, so they act in the
+  // first of them only, and the lane's clear or completion in that cycle wins. Pulses are several
+  // clk_cfg cycles apart.
   logic [PORTS-1:0]      ds_commit_q;
   logic [PORTS-1:0]      us_ready_q;
   logic [PORTS-1:0][7:0] us_count_q;
+  logic                  pulse_seen_q;
+  logic [PORTS-1:0]      commit_now;
+  logic [PORTS-1:0]      release_now;
+
+  assign commit_now  = pulse_seen_q ? '0 : commit_set;
+  assign release_now = pulse_seen_q ? '0 : release_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ds_commit_q <= '0;
-      us_ready_q  <= '0;
-      us_count_q  <= '0;
+      ds_commit_q  <= '0;
+      us_ready_q   <= '0;
+      us_count_q   <= '0;
+      pulse_seen_q <= 1'b0;
     end else begin
-      ds_commit_q <= (ds_commit_q | commit_set) & ~commit_clear;
-      us_ready_q  <= (us_ready_q & ~release_ready) | frame_done;
+      ds_commit_q  <= (ds_commit_q | commit_now) & ~commit_clear;
+      us_ready_q   <= (us_ready_q & ~release_now) | frame_done;
+      pulse_seen_q <= |{commit_set, release_ready};
       for (int port = 0; port < PORTS; port++) begin
         if (frame_done[port]) begin
           us_count_q[port] <= us_count_q[port] + 1'b1;

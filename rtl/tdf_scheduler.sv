@@ -441,8 +441,15 @@ module tdf_scheduler
   assign vr = vr_q;
 
   // sticky flags, an event beats a clear in the same cycle
+  // A clear from the register file lasts one clk_cfg cycle, which is two core cycles, so it acts in
+  // the first of them only and an event in the second stays set. Clears are several clk_cfg cycles
+  // apart.
   logic [31:0] flags_q;
   logic [31:0] flag_events;
+  logic        clear_seen_q;
+  logic [31:0] clear_now;
+
+  assign clear_now = clear_seen_q ? '0 : flags_clear;
 
   always_comb begin
     flag_events                          = flag_set;
@@ -452,9 +459,11 @@ module tdf_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flags_q <= '0;
+      flags_q      <= '0;
+      clear_seen_q <= 1'b0;
     end else begin
-      flags_q <= (flags_q & ~flags_clear) | flag_events;
+      flags_q      <= (flags_q & ~clear_now) | flag_events;
+      clear_seen_q <= |flags_clear;
     end
   end
 

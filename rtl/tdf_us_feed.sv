@@ -1,15 +1,20 @@
 // Upstream feed of one port: reads the port's two banks behind the vec_us writes and fills the
 // port's upstream FIFO through a three-pair prefetch buffer.
-// FR is the next pair to read and FE the end of the last upstream symbol joined; the feed has pending
-// pairs while FE is ahead of FR. A read is requested while VW is ahead of FR and fewer than three
-// pairs are in flight or buffered, and the downstream read has priority at the bank.
+// FR is the next pair to read and FE the end of the run of sequence numbers being read, so the feed
+// has pending pairs while FE is ahead of FR. A read waits for VW to pass FR while vec_us writes that
+// run, and once a period start has ended the run every pair up to FE is written. A symbol that starts
+// before the run is read waits in the queue, and the downstream read has priority at the bank.
 module tdf_us_feed
   import tdf_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        running,
+  input  logic        period_start,
+  input  logic        cur_ds,
   input  seq_t        vw,
+  input  seq_t        vw_end,
   input  logic        us_start,
   input  seq_t        us_start_seq,
   output logic        rd_req,
@@ -29,13 +34,18 @@ module tdf_us_feed
   localparam int   SLOTS        = 3;
   localparam seq_t SYMBOL_SPAN  = seq_t'(PAIRS);
   localparam seq_t OVERRUN_FROM = seq_t'(OVERRUN_DISTANCE);
+  localparam int   MARGIN       = PAIRS / 2 - OVERRUN_DISTANCE;
 
   typedef logic [1:0] slot_t;
 
   // pointers
+  // Behind means that vec_us has left the run. Queued means that the symbol vec_us writes waits for
+  // the run to be read.
   seq_t fr_q;
   seq_t fe_q;
   logic pending_q;
+  logic behind_q;
+  logic queued_q;
   logic ahead_q;
   logic far_q;
 
@@ -56,44 +66,73 @@ module tdf_us_feed
   assign grant   = rd_req & rd_grant;
 
   // pointer events
+  // A period start cuts the run that vec_us writes after its last written beat. A stop drops the
+  // pending symbols like an overrun, because the scheduler counts tags from 0 again at its next start.
   logic overrun;
+  logic drop;
   logic pending_live;
   logic take_symbol;
   logic restart;
+  logic append;
+  logic enqueue;
+  logic cut;
+  logic pop;
   logic jump;
   seq_t fr_step;
+  seq_t fr_next;
   logic last_pair;
+  seq_t symbol_start;
   seq_t symbol_end;
 
   assign overrun      = pending_q & far_q;
-  assign pending_live = pending_q & ~overrun;
-  assign take_symbol  = us_start & ~flush;
+  assign drop         = overrun | ~running;
+  assign pending_live = pending_q & ~drop;
+  assign take_symbol  = us_start & running & ~flush;
   assign restart      = take_symbol & ~pending_live;
-  assign jump         = flush | overrun | restart;
+  assign append       = take_symbol & pending_live & (us_start_seq == fe_q);
+  assign enqueue      = take_symbol & pending_live & (us_start_seq != fe_q);
+  assign cut          = period_start & (restart | append | (pending_live & ~behind_q));
   assign fr_step      = fr_q + 1'b1;
   assign last_pair    = fr_step == fe_q;
-  assign symbol_end   = us_start_seq + SYMBOL_SPAN;
+  assign pop          = grant & last_pair & queued_q & ~period_start;
+  assign jump         = flush | drop | restart | pop | period_start;
+  assign fr_next      = grant ? fr_step : fr_q;
+
+  // The queued symbol is the one that vec_us writes, so it starts at VW's tag.
+  assign symbol_start = pop ? {vw[SEQ_BITS-1:10], 10'd0} : us_start_seq;
+  assign symbol_end   = symbol_start + SYMBOL_SPAN;
 
   // VW distance
-  // Both flags are registered for the next cycle from this cycle's VW. A stale VW only holds a read
-  // back, and after a jump of FR the flags are recomputed before they are used.
-  // The overrun distance is taken modulo the ring, because VW jumps by whole symbols at a period
-  // start and only the next write's slot can reach an unread pair.
-  seq_t lag;
-  logic ahead_now;
-  logic ahead_after_step;
-  logic far_now;
+  // Both flags are registered for the next cycle. A stale VW only holds a read back, and after a jump
+  // of FR or VW the flags are recomputed before they are used.
+  // The next vec_us write must stay eight slots short of FR and off the unread pairs. While vec_us
+  // writes the run, that is a VW distance below 504. Behind the run, the write starts again at slot 0
+  // of a later symbol, so it must stay below FR's slot and within its first 512 pairs, and the unread
+  // pairs must not wrap past slot 511. That check waits for an upstream period, because no write
+  // comes before it and the feed can still catch up.
+  seq_t            lag;
+  logic            ahead_now;
+  logic            ahead_after_step;
+  logic [9:0]      write_reach;
+  logic            fe_wraps;
+  logic            far_behind;
+  logic            far_now;
 
   assign lag              = vw - fr_q;
-  assign ahead_now        = !lag[SEQ_BITS-1] && (lag[SEQ_BITS-2:0] != '0);
-  assign ahead_after_step = !lag[SEQ_BITS-1] && (lag[SEQ_BITS-2:1] != '0);
-  assign far_now          = !lag[SEQ_BITS-1] && (lag[8:0] >= OVERRUN_FROM[8:0]);
+  assign ahead_now        = behind_q || (!lag[SEQ_BITS-1] && (lag[SEQ_BITS-2:0] != '0));
+  assign ahead_after_step = behind_q || (!lag[SEQ_BITS-1] && (lag[SEQ_BITS-2:1] != '0));
+  assign write_reach      = {1'b0, vw[8:0]} + 10'(MARGIN);
+  assign fe_wraps         = (fe_q[9] != fr_q[9]) && (fe_q[8:0] != '0);
+  assign far_behind       = !cur_ds && (vw[9] || (write_reach >= {1'b0, fr_q[8:0]}) || fe_wraps);
+  assign far_now          = behind_q ? far_behind : (!lag[SEQ_BITS-1] && (lag >= OVERRUN_FROM));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fr_q      <= '0;
       fe_q      <= '0;
       pending_q <= 1'b0;
+      behind_q  <= 1'b0;
+      queued_q  <= 1'b0;
       ahead_q   <= 1'b0;
       far_q     <= 1'b0;
     end else begin
@@ -103,24 +142,40 @@ module tdf_us_feed
       if (flush) begin
         fr_q      <= fe_q;
         pending_q <= 1'b0;
+        queued_q  <= 1'b0;
       end else if (restart) begin
         fr_q      <= us_start_seq;
-        fe_q      <= symbol_end;
+        fe_q      <= cut ? vw_end : symbol_end;
         pending_q <= 1'b1;
+        behind_q  <= cut;
+        queued_q  <= 1'b0;
+      end else if (drop) begin
+        fr_q      <= fe_q;
+        pending_q <= 1'b0;
+        queued_q  <= 1'b0;
       end else begin
-        if (overrun) begin
-          fr_q <= fe_q;
-        end else if (grant) begin
-          fr_q <= fr_step;
+        fr_q <= pop ? symbol_start : fr_next;
+
+        if (cut) begin
+          fe_q     <= vw_end;
+          behind_q <= 1'b1;
+        end else if (pop || append) begin
+          fe_q     <= symbol_end;
+          behind_q <= 1'b0;
         end
 
-        if (take_symbol) begin
-          fe_q      <= symbol_end;
-          pending_q <= 1'b1;
-        end else if (overrun) begin
+        if (cut) begin
+          pending_q <= vw_end != fr_next;
+        end else if (grant && last_pair && !pop) begin
           pending_q <= 1'b0;
-        end else if (grant && last_pair) begin
-          pending_q <= 1'b0;
+        end
+
+        // A period start drops the queued symbol, whose end is not kept. It can only be a short one,
+        // because a whole symbol would have overrun the pending pairs.
+        if (period_start || pop) begin
+          queued_q <= 1'b0;
+        end else if (enqueue) begin
+          queued_q <= 1'b1;
         end
       end
     end
