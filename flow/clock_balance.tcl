@@ -52,6 +52,153 @@ proc window {sinks} {
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# clock leaves
+# Sign-off bounds every clock pin's slew at 150 ps at tt, which the flow does not time; the leaves' ss
+# slew is 1.55 to 1.67 times their tt slew (run record signoff-10). With clkbuf_8 leaves, 194 clock
+# pins behind 15 leaves were over 150 ps at tt there. A leaf whose worst sink slew at ss is over the
+# bound below, or whose latest sink comes after the balance's insertion goal, gets a clkbuf_16. A
+# leaf still over the bound is split in two along the longer side of its sinks' box, since its sinks
+# spread far beyond the tree builder's cluster diameter (up to 217 by 35 um there), and each half gets
+# a leaf buffer of the same cell at its centroid.
+set leaf_slew_bound 0.22
+set leaf_master sky130_fd_sc_hd__clkbuf_16
+source flow/clock_buffer.tcl
+
+proc leaf_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc load_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# clock buffers that drive sinks and clock gates but no other clock buffer
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [leaf_loads $inst]
+    if {![llength $loads]} continue
+    set leaf 1
+    foreach iterm $loads {
+      if {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+proc leaf_slew {inst} {
+  set worst 0
+  foreach iterm [leaf_loads $inst] {
+    set pin [load_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc leaf_latest {inst} {
+  return [lindex [window [lmap iterm [leaf_loads $inst] {load_pin $iterm}]] 1]
+}
+
+# mean position of pins, in um
+proc mean_position {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {round(double([tcl::mathop::+ {*}$xs]) / $count)}]] \
+    [ord::dbu_to_microns [expr {round(double([tcl::mathop::+ {*}$ys]) / $count)}]]]
+}
+
+# The far half of the sinks moves to a new leaf on the same parent net.
+proc split_leaf {inst} {
+  set loads {}
+  set x0 Inf
+  set x1 -Inf
+  set y0 Inf
+  set y1 -Inf
+  foreach iterm [leaf_loads $inst] {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set near [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 0}]
+  set far [lmap load [lrange $loads $half end] {lindex $load 0}]
+  lassign [mean_position $far] x y
+  clock_buffer [$inst getName]_split [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet] $far
+  lassign [mean_position $near] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  return 1
+}
+
+# The new nets and moved cells get a placement estimate under the extraction.
+proc leaf_estimate {} {
+  global work
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $work/$corner.spef
+  }
+}
+
+# The trunk's taps and the tree builder's upper buffers are clkbuf_16 already, and the balance below
+# looks after them; only smaller leaves are resized and split.
+set leaves [clock_leaves]
+set resized {}
+foreach inst $leaves {
+  if {[[$inst getMaster] getName] eq $leaf_master} continue
+  if {[leaf_slew $inst] > $leaf_slew_bound || [leaf_latest $inst] > $balance_insertion} {
+    replace_cell [get_cells [$inst getName]] $leaf_master
+    lappend resized $inst
+  }
+}
+set split 0
+foreach inst $resized {
+  if {[leaf_slew $inst] > $leaf_slew_bound} {
+    incr split [split_leaf $inst]
+  }
+}
+if {$split} {
+  leaf_estimate
+}
+set worst_leaf 0
+set over 0
+foreach inst [clock_leaves] {
+  set slew [leaf_slew $inst]
+  set worst_leaf [expr {max($worst_leaf, $slew)}]
+  if {$slew > $leaf_slew_bound} {
+    incr over
+  }
+}
+puts [format "clock balance: %d leaves, %d given %s, %d split, %d still over %.2f ns of slew, worst %.3f ns" \
+  [llength $leaves] [llength $resized] $leaf_master $split $over $leaf_slew_bound $worst_leaf]
+
 # Each tap's sinks are found once, so that a tap taken out keeps its group.
 foreach inst [$block getInsts] {
   if {[regexp $tap_pattern [$inst getName]]} {

@@ -5,6 +5,7 @@
 # from the pin, climbed back to the north band through 12 stages, and put the SRAMs and clock gates on
 # a separate tree padded with 25 delay buffers: 2.37 ns of skew and 5.36 ns of insertion at ss.
 repair_clock_inverters
+source flow/clock_buffer.tcl
 set block [ord::get_db_block]
 set trunk_buffer sky130_fd_sc_hd__buf_16
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
@@ -34,22 +35,6 @@ set center_x [lindex $channel_x 2]
 set row_y [expr {($lower_y1 + $upper_y0) / 2}]
 set north_y [expr {$upper_y1 + 20}]
 set mouth_y [expr {$lower_y0 - 40}]
-
-proc clock_buffer {name master x y parent loads} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-  [$inst findITerm X] connect $net
-  [$inst findITerm A] connect $parent
-  return [$inst findITerm A]
-}
 
 proc centroid {iterms} {
   set x 0.0

@@ -35,9 +35,9 @@ KEY_stitch := flow/stitch.tcl $(STAGE_SETTINGS)
 KEY_channels := flow/channels.tcl $(STAGE_SETTINGS)
 KEY_repair := flow/repair.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_place := flow/detail_place.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_cts := flow/cts.tcl flow/clock_trunk.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_cts := flow/cts.tcl flow/clock_trunk.tcl flow/clock_buffer.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_global_route := flow/global_route.tcl flow/repeaters.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_detail_route := flow/detail_route.tcl flow/post_route.tcl flow/repeaters.tcl flow/clock_balance.tcl flow/extract.tcl \
+KEY_detail_route := flow/detail_route.tcl flow/post_route.tcl flow/repeaters.tcl flow/clock_balance.tcl flow/clock_buffer.tcl flow/extract.tcl \
   flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_eco := flow/eco.tcl flow/post_route.tcl flow/repeaters.tcl flow/extract.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_final := flow/final.tcl

@@ -43,15 +43,16 @@ proc load_extraction {db} {
   }
 }
 
-# Cells that kept their master and place stay where they are; new and resized cells are legalized
-# round them.
-proc legalize {masters} {
+# Cells that kept their master and place stay where they are; new, moved and resized cells are
+# legalized round them. $state is from cell_state.
+proc legalize {state} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $state $name]
+        && [lrange [dict get $state $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -155,14 +156,6 @@ proc reroute {state counts tag} {
   return [llength $changed]
 }
 
-proc cell_masters {state} {
-  set masters [dict create]
-  dict for {name cell} $state {
-    dict set masters $name [lindex $cell 0]
-  }
-  return $masters
-}
-
 # repair passes on the route's own parasitics
 # Each pass extracts the routed block and counts slew, capacitance and antenna misses. Diodes go where a
 # routed wire breaks the antenna rule, also on a net that still breaks it after earlier diodes.
@@ -231,7 +224,7 @@ proc repair_passes {tag passes first} {
         puts "$tag: pass $pass, hold repair stopped: $message"
       }
     }
-    legalize [cell_masters $state]
+    legalize $state
     puts "$tag: pass $pass, [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $state]}] cells more"
     if {![reroute $state $counts $tag]} {
       puts "$tag: pass $pass changes nothing"

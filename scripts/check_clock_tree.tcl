@@ -80,12 +80,20 @@ if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
+  # Each corner is extracted as the flow and sign-off extract it: the kit's max rules at ss, nom at tt
+  # and min at ff, by the flow's own extraction script in a session of its own.
   file mkdir $work
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $work/$corner.spef
+  set rules [dict get {slow max typical nom fast min} $corner]
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  file delete $work/$corner.spef
+  if {[catch {exec env EXTRACT_DB=$database EXTRACT_RULES=$rules EXTRACT_SPEF=$work/$corner.spef \
+    openroad -no_init -threads $threads -exit flow/extract.tcl >& $work/extract_$corner.log} message]
+    || ![file exists $work/$corner.spef]} {
+    result extraction 0 "the $rules extraction of $database failed, see $work/extract_$corner.log"
+    finish
+  }
   read_spef $work/$corner.spef
-  set parasitics "extracted from the routed wires of $routed nets"
+  set parasitics "extracted from the routed wires of $routed nets with the kit's $rules rules"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement, the database has no routed wires"
