@@ -56,11 +56,12 @@ proc window {sinks} {
 # Sign-off bounds every clock pin's slew at 150 ps at tt, which the flow does not time; the leaves' ss
 # slew is 1.55 to 1.67 times their tt slew (run record signoff-10). With clkbuf_8 leaves, 194 clock
 # pins behind 15 leaves were over 150 ps at tt there. A leaf whose worst sink slew at ss is over the
-# bound below, or whose latest sink comes after the balance's insertion goal, gets a clkbuf_16. A
-# leaf still over the bound is split in two along the longer side of its sinks' box, since its sinks
-# spread far beyond the tree builder's cluster diameter (up to 217 by 35 um there), and each half gets
-# a leaf buffer of the same cell at its centroid.
+# bound below gets a clkbuf_16. A leaf still over the bound is split in two along the longer side of
+# its sinks' box, since its sinks spread far beyond the tree builder's cluster diameter (up to 217 by
+# 35 um there), and each half gets a leaf buffer of the same cell at its centroid. After the balance,
+# the leaves whose latest sink is within the margin below of the insertion target get a clkbuf_16 too.
 set leaf_slew_bound 0.22
+set late_leaf_margin 0.1
 set leaf_master sky130_fd_sc_hd__clkbuf_16
 source flow/clock_buffer.tcl
 
@@ -173,7 +174,7 @@ set leaves [clock_leaves]
 set resized {}
 foreach inst $leaves {
   if {[[$inst getMaster] getName] eq $leaf_master} continue
-  if {[leaf_slew $inst] > $leaf_slew_bound || [leaf_latest $inst] > $balance_insertion} {
+  if {[leaf_slew $inst] > $leaf_slew_bound} {
     replace_cell [get_cells [$inst getName]] $leaf_master
     lappend resized $inst
   }
@@ -438,6 +439,19 @@ for {set round 1} {$round <= 3} {incr round} {
   report_windows "round $round, $slowed taps slowed" $windows
   if {!$slowed} break
 }
+
+# late leaves
+# On release 1.0's RTL the balance ended at 3.495 ns of insertion against the 3.5 ns target (run
+# record signoff-11), and a smaller leaf's delay is part of its latest sinks' arrival.
+set late_leaves 0
+foreach inst [clock_leaves] {
+  if {[[$inst getMaster] getName] eq $leaf_master} continue
+  if {[leaf_latest $inst] > $insertion_target - $late_leaf_margin} {
+    replace_cell [get_cells [$inst getName]] $leaf_master
+    incr late_leaves
+  }
+}
+report_windows "$late_leaves late leaves given $leaf_master" [tap_windows]
 
 # The loads stood in for wires until the route, whose extraction gives them.
 foreach name $wire_loads {
