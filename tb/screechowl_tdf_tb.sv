@@ -289,6 +289,7 @@ module screechowl_tdf_tb;
   int  sink_lag [4];
   int  us_beat_at [int][];
   int  stray_period [4];
+  int  stray_first_cycle [4];
   int  sink_taken [4];
   bit  measure_gap [4];
   int  gap_worst [4];
@@ -1182,10 +1183,11 @@ module screechowl_tdf_tb;
         source_advance = 1'b0;
         source_pair++;
         source_valid = 1'b0;
+        // A stray symbol due in this period follows the cut, and the next symbol then keeps its own time.
         if (source_cut.exists(4 * source_symbol + g) && source_pair >= source_cut[4 * source_symbol + g]) begin
           source_last = source_symbol;
           source_symbol = -1;
-          source_jump[g] = 1'b1;
+          source_jump[g] = stray_left == 0 || stray_period[g] != period_at(cycle);
         end
       end
       if (stray_advance) begin
@@ -1245,7 +1247,7 @@ module screechowl_tdf_tb;
           end
         end
 
-        // stray symbol: a first pair and a few more, tagged with the current upstream period
+        // stray symbol: a first pair and a few more, tagged with the current period
         if (source_symbol == -1 && !source_valid && stray_left > 0 && current == stray_period[g]
             && cycle - period_start(current) >= STRAY_CYCLE) begin
           source_valid = 1'b1;
@@ -1307,7 +1309,8 @@ module screechowl_tdf_tb;
       if (source_go && source_stray && source_go_epoch == port_epoch[g] && port_rst_n[g] && rst_n) begin
         if (stray_left == STRAY_PAIRS) begin
           flag_event(FLAG_DS_FRAMING + g, 1'b1, cycle);
-          $display("note: port %0d stray first pair with tag %0d in upstream period %0d", g, source_tag, period_at(cycle));
+          stray_first_cycle[g] = cycle;
+          $display("note: port %0d stray first pair with tag %0d in period %0d", g, source_tag, period_at(cycle));
         end
         stray_advance = 1'b1;
       end else if (source_go && source_go_epoch == port_epoch[g] && port_rst_n[g] && rst_n) begin
@@ -3010,13 +3013,37 @@ module screechowl_tdf_tb;
 
   // Port 1 sends pairs 0 to 800 of period 1 some 90 cycles ahead of their reads, and the first pair of
   // period 2 one port cycle after pair 800. The pairs written before the break are read as sent.
+  //
+  // Port 0 leads by 240 pairs and has its RMC symbol in periods 0, 4 and 8. The symbol of period 4
+  // carries the idle frame, and a frame is committed while it is sent. The port then breaks period 5
+  // after pair 15 with a stray first pair tagged 4, still in period 4. That pair can be taken only once
+  // the read has passed pair 15 of period 5, when tag 4 names neither the current period nor the next,
+  // so it is dropped and never joins symbol 4 again. The committed frame is sent in period 8.
   task automatic test_framing_break();
+    int read_end;
     set_frame(4, 3, 1);
     plain_symbols();
     cfg.read_start = 7'd20;
     lead_pairs[1] = 60;
     source_cut[4 * 1 + 1] = 801;
-    traffic_setup(4);
+    set_port(0, 0, 63, 63);
+    ds_refresh[0] = 1'b0;
+    lead_pairs[0] = 240;
+    source_cut[4 * 5 + 0] = 16;
+    stray_period[0] = 4;
+    traffic_setup(9);
+
+    wait_period(4, 400);
+    commit_port(0);
+
+    // The lane must see the stray pair while the read of period 4 still runs.
+    read_end = issue_cycle(4, PAIRS - 1);
+    wait_period(5);
+    if (stray_first_cycle[0] > read_end - 40)
+      fail($sformatf("port 0 stray first pair in cycle %0d, expected before cycle %0d", stray_first_cycle[0],
+                     read_end - 40));
+    else
+      $display("note: port 0 stray first pair %0d cycles before the read end of period 4", read_end - stray_first_cycle[0]);
     finish_run(1'b0);
   endtask
 
@@ -3528,6 +3555,7 @@ module screechowl_tdf_tb;
       sink_stall_period[port] = -1;
       sink_lag[port] = 256;
       stray_period[port] = -1;
+      stray_first_cycle[port] = NEVER;
       sink_taken[port] = 0;
       measure_holdoff[port] = 1'b0;
       measure_gap[port] = 1'b0;
