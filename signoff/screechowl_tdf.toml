@@ -106,6 +106,21 @@ output_ns = [1.0, 12.6]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
 
+# The sign-off bench takes twelve runs (design.json); the bench's other runs count for coverage and
+# mutants here, and all of them run in make bench and CI.
+[[extra_bench]]
+top = "screechowl_tdf_tb"
+files = ["model/tdf_model_pkg.sv", "tb/screechowl_tdf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=read_end +seed=13",
+  "+test=feed_stop +seed=14",
+  "+test=feed_realign +seed=15",
+  "+test=feed_behind +seed=16",
+  "+test=write_one +seed=17",
+  "+test=framing_break +seed=18",
+]
+
 # macros, with the bench's quiet models and the flow's run-time LEF copies, which add an antenna
 # gate area to every input pin (flow/sram_views.sh)
 [[macro]]
