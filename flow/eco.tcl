@@ -22,6 +22,9 @@ foreach {layer adjustment} {met1 0.35 met2 0.35 met3 0.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The clock balance's split leaves drive nets of their own names, which SPEF cannot tell apart from
+# the cells, and the detailed route stage renames such nets only after its first route.
+puts "eco: [rename_clashes] nets renamed"
 load_extraction $work/routed.odb
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [expr {[sta::max_capacitance_violation_count] + [llength [sram_output_nets]]}]
