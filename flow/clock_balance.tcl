@@ -58,10 +58,11 @@ proc window {sinks} {
 # pins behind 15 leaves were over 150 ps at tt there. A leaf whose worst sink slew at ss is over the
 # bound below gets a clkbuf_16. A leaf still over the bound is split in two along the longer side of
 # its sinks' box, since its sinks spread far beyond the tree builder's cluster diameter (up to 217 by
-# 35 um there), and each half gets a leaf buffer of the same cell at its centroid. After the balance,
-# the leaves whose latest sink is within the margin below of the insertion target get a clkbuf_16 too.
+# 35 um there), and each half gets a leaf buffer of the same cell at its centroid. Leaves are not
+# resized for their arrival: after signoff-11's balance, 32 leaves whose latest sink was within 0.1 ns
+# of the insertion target became clkbuf_16, and the insertion rose from 3.447 to 3.468 ns, since the
+# larger input loads the net above.
 set leaf_slew_bound 0.22
-set late_leaf_margin 0.1
 set leaf_master sky130_fd_sc_hd__clkbuf_16
 source flow/clock_buffer.tcl
 
@@ -111,10 +112,6 @@ proc leaf_slew {inst} {
   return $worst
 }
 
-proc leaf_latest {inst} {
-  return [lindex [window [lmap iterm [leaf_loads $inst] {load_pin $iterm}]] 1]
-}
-
 # mean position of pins, in um
 proc mean_position {iterms} {
   set xs {}
@@ -154,6 +151,8 @@ proc split_leaf {inst} {
   set far [lmap load [lrange $loads $half end] {lindex $load 0}]
   lassign [mean_position $far] x y
   clock_buffer [$inst getName]_split [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet] $far
+  # SPEF cannot tell a net from a cell of the same name.
+  [[ord::get_db_block] findNet [$inst getName]_split] rename [$inst getName]_split_net
   lassign [mean_position $near] x y
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   return 1
@@ -439,19 +438,6 @@ for {set round 1} {$round <= 3} {incr round} {
   report_windows "round $round, $slowed taps slowed" $windows
   if {!$slowed} break
 }
-
-# late leaves
-# On release 1.0's RTL the balance ended at 3.495 ns of insertion against the 3.5 ns target (run
-# record signoff-11), and a smaller leaf's delay is part of its latest sinks' arrival.
-set late_leaves 0
-foreach inst [clock_leaves] {
-  if {[[$inst getMaster] getName] eq $leaf_master} continue
-  if {[leaf_latest $inst] > $insertion_target - $late_leaf_margin} {
-    replace_cell [get_cells [$inst getName]] $leaf_master
-    incr late_leaves
-  }
-}
-report_windows "$late_leaves late leaves given $leaf_master" [tap_windows]
 
 # The loads stood in for wires until the route, whose extraction gives them.
 foreach name $wire_loads {
