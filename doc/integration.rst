@@ -7,7 +7,13 @@ with ten SRAM macros, and the chip carries two copies of it, one for each group
 of four lines. Its ports and registers are given in *Screechowl-TDF
 interface*, and its operation in *Screechowl-TDF specification*.
 
-The block is signed off at its own level. The whole sign-off run signoff-6,
+The RTL in this revision repairs three faults of release 1.0's (the upstream
+feed across a stop, a realign or a downstream period, the write-one pulses,
+and the written pairs at a lane framing break; run record signoff-11). Its
+layout is not yet signed off, so the committed views and the figures below
+are release 1.0's, whose RTL has those faults.
+
+Release 1.0 is signed off at its own level. The whole sign-off run signoff-6,
 on the database of the ECO run eco-7 (built at commit 3e35498), ends SIGNOFF
 PASS with 30 checks passed and nothing open (see `Open items`_). Each figure
 below names the run that gave it; figures named for signoff-5 and eco-6 come
@@ -108,9 +114,10 @@ port N's clock is stopped:
   ``FLAGS.underrun[N]`` is set. The commit bit of an RMC frame that the lane
   was sending clears when the read ends (988 core cycles after the stop in the
   ``clock_stop`` run of signoff-5).
-* Upstream, feed N falls behind ``vec_us``. When the next ``vec_us`` write comes
-  within eight slots of its read, the feed drops its pending symbols and sets
-  ``FLAGS.us_overrun[N]``.
+* Upstream, feed N falls behind ``vec_us`` and keeps its pending symbols,
+  across downstream periods too. When the next ``vec_us`` write would reach a
+  pair that it has not read (the specification's rule, Upstream feed), the
+  feed drops its pending symbols and sets ``FLAGS.us_overrun[N]``.
 * No AXI access waits on a port or a lane.
 
 After ``port_rst_n[N]`` is released, port N has rejoined when one whole symbol
@@ -358,6 +365,14 @@ Clock trees
 The chip balances its clock tree to the block's insertion delay at each corner.
 The figures below come from ``scripts/check_clock_tree.sh`` on the final
 database of eco-6, from the clock pin to every register and SRAM clock pin.
+That check then extracted every corner with the platform's pattern rules, not
+with the kit's max rules that the flow and the sign-off use at ss, so the ss
+column is not measured as the specification's targets are. On the kit's max
+extraction the flow's own clock balance ended release 1.0's trees at 3.480
+ns of insertion and 0.496 ns of skew (run record route-5), before its last
+route. The check now extracts each corner with the kit's rules (max, nom and
+min); its figures on a new layout replace these once that layout is signed
+off.
 
 .. list-table:: Insertion delay, earliest to latest sink, eco-6
    :header-rows: 1
@@ -400,8 +415,8 @@ database of eco-6, from the clock pin to every register and SRAM clock pin.
 
 The skew across core and configuration sinks is 0.560, 0.340 and 0.246 ns at
 ss, tt and ff, against 0.6 ns, and the worst port tree's skew is 0.237 ns at
-ss (``clk_p2``), against 0.5 ns. The clock check and the sign-off extract the
-wires with different rules, so their mean arrivals differ by up to 0.12 ns.
+ss (``clk_p2``), against 0.5 ns. With the pattern rules, the clock check's
+mean arrivals differed from the sign-off's by up to 0.12 ns.
 The port budgets count from the sign-off's figures in `Port budgets`_.
 
 Power

@@ -373,7 +373,9 @@ still on its way from the pins to the banks at the next period start. A realign
 that cuts an upstream symbol, or a period with fewer than 1,024 beats, therefore
 gives a short symbol, whose written pairs the feed still reads. A symbol that
 starts while the feed still has pairs of an earlier one to read, for example
-after a downstream period, follows them from its first pair. Clearing
+after a downstream period, follows them from its first pair. One such symbol
+waits at a time: if the next period starts before the feed has reached it,
+which only a short symbol allows, the feed drops it without a flag. Clearing
 ``CTRL.enable`` drops the pending symbols at once. The port gets the pairs
 already read, and its next pair is a first pair of the next run.
 

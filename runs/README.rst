@@ -86,3 +86,7 @@ the runs that decided something.
   repeaters, which end the detailed route stage's passes; the first 1.1
   ``make signoff`` from an empty build folder to end (2 h 56 min), whose
   sign-off run fails only the clock pins' slew at tt.
+* ``signoff-11.rst``: the bench runs that fail on release 1.0's RTL and the
+  RTL repairs, the clock leaf change and its trial on the detailed route
+  stage, the clock tree check on the kit's rules, and the first ``make
+  signoff`` with all of them.

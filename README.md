@@ -7,11 +7,13 @@ symbols, and exchanges tone-major 256-bit beats with the vectoring engine over
 eight 512x32 tone banks. It is one flat sky130hd block, `screechowl_tdf`, with
 ten SRAM macros, to be signed off at 79.488 MHz.
 
-The design is **signed off** at this level: the whole sign-off run on the
+Release 1.0 is **signed off** at this level: the whole sign-off run on the
 final database (signoff-6, at commit fe4034f, on the database that `make
 signoff` built at commit 3e35498) ends SIGNOFF PASS with 30 checks passed and
 nothing open, and the release run release-3 (`--release`, commit 4431aa6)
 ends SIGNOFF PASS with 31. See "State" below for how those runs were started.
+The RTL in this commit repairs three faults of release 1.0's and has no
+sign-off run yet (see "Release 1.1").
 
 ![Routed layout](doc/images/routed.png)
 
@@ -39,19 +41,29 @@ fixed.
 
 ## Release 1.1 (in progress)
 
-Release 1.1 recovers area and power through the flow, with the RTL,
-constraints and limits of release 1.0, and builds the block with one
-detailed route. Its flow is in this commit. It is not signed off, and
-release 1.0 stays the released design. Its first `make signoff` from an
-empty build folder to run to the end, signoff-10b at commit 85ef0d2, took 2
-hours 56 minutes as one command on 8 threads: the detailed route stage
-ended its passes with no slew, capacitance or antenna miss, every own check
-passed, and the sign-off run passed 29 checks and failed one, `clocks`: at
-tt, 194 of the 10,212 clock pins have a slew over 150 ps, all of them behind
-15 `clkbuf_8` leaf buffers of 12 to 21 sinks (run record signoff-10). Going
-back to `clkbuf_16` leaves would cost about 3 mW of clock power, more than
-the power target leaves, so the fix to run next resizes or splits only the
-leaves over the bound. No release run has been made for 1.1.
+Release 1.1 repairs three faults of release 1.0's RTL: the upstream feed
+could hand a port pairs of another run or symbol after a stop, a realign or
+a downstream period, and missed an overrun a ring or more behind; the
+write-one pulses of `FLAGS`, `RMC_COMMIT` and `RMC_RELEASE` acted on two core
+edges, so an event on the first was lost; and a lane framing break lost the
+pairs already written. It measures the clock trees at the sign-off's
+corners, and recovers area and power through the flow, with the constraints
+and limits of release 1.0, building the block with one detailed route. Its
+RTL and flow are in this commit. It is not signed off, and release 1.0, with
+those three faults, stays the released design.
+
+The last run on release 1.0's RTL, signoff-10b at commit 85ef0d2, took 2
+hours 56 minutes as one command on 8 threads and failed one check, `clocks`:
+at tt, 194 of the 10,212 clock pins had a slew over 150 ps, behind 15
+`clkbuf_8` leaf buffers (run record signoff-10). The flow now resizes or
+splits the leaves over a bound.
+
+The first `make signoff` from an empty build folder with the repairs,
+signoff-11 (commits 965d359 and 7eda912, run record signoff-11), was still
+in its detailed route stage when this commit was made: synthesis gave
+40,366 cells (39,220 in release 1.0), the global route was reached in 23
+minutes, and the first repair pass resized 48 clock leaves and split 3. No
+sign-off run exists yet for the repaired RTL, and none for release 1.1.
 
 Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
 repeated eco-7's passes and signoff-6's slack, power and IR figures
@@ -59,9 +71,9 @@ exactly.
 
 | Target | Bar | Release 1.0 | Release 1.1 so far |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | FAIL on `clocks` only (194 clock pins over 150 ps at tt, signoff-10b); no release run |
-| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 602,359 um2, 2.1% below 1.0 (signoff-10b); not met |
-| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.889 mW, 3.8% below 1.0 (signoff-10b), on a database that fails `clocks` |
+| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | FAIL on `clocks` only (194 clock pins over 150 ps at tt, signoff-10b, release 1.0's RTL); no run of the repaired RTL; no release run |
+| Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 602,359 um2, 2.1% below 1.0 (signoff-10b, release 1.0's RTL; the repairs add about 6,800 um2 at synthesis); not met |
+| Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.889 mW, 3.8% below 1.0 (signoff-10b, release 1.0's RTL), on a database that fails `clocks` |
 | `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; not met until it ends SIGNOFF PASS |
 | CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 794 s for `.ci/run` in a clean local clone of 583ee6e |
 
@@ -101,6 +113,21 @@ Changes so far, each with its run record:
   (signoff-10: the passes' antenna nets fell 364, 120, 37, 9, 2, 1 in a
   trial, and the late passes took minutes).
 
+- RTL repairs (signoff-11): the upstream feed ends a symbol at its last
+  written beat and never joins pairs of another run or tag across a stop, a
+  realign or a downstream period, with one overrun rule however far behind
+  it is; the write-one pulses of `FLAGS`, `RMC_COMMIT` and `RMC_RELEASE` act
+  in one core cycle, where an event in that cycle wins; a lane framing break
+  keeps the pairs already written. Five bench runs fail on release 1.0's RTL
+  and pass on the repair; 50 flops more.
+- Clock leaves (signoff-11): in the first repair pass, before the clock
+  balance, a leaf over 0.22 ns of sink slew at ss becomes a `clkbuf_16`, and
+  is split in two if still over.
+- The clock tree check extracts each corner with the kit's rules (max at ss,
+  nom at tt, min at ff), as the flow and the sign-off do (signoff-11).
+- The bench's runs beyond design.json's twelve count for the sign-off's
+  coverage and mutants as an extra bench (signoff-11).
+
 Tried and dropped: virtual placer repairs (gpl-3), early sizing,
 gain-based buffering, removing the buffers that shorten no wire, and power
 recovery (repair-1); held routes in the detailed route stage's passes
@@ -109,9 +136,12 @@ recovery (repair-1); held routes in the detailed route stage's passes
 
 ## Targets
 
-Figures come from the runs named: eco-7 is the ECO stage of `make signoff`
-at commit 3e35498 and signoff-6 the whole sign-off run on its database
-(recorded in `runs/signoff.csv`). Timing figures rest on the SRAMs'
+Figures come from the runs named, all on release 1.0's RTL and layout: eco-7
+is the ECO stage of `make signoff` at commit 3e35498 and signoff-6 the whole
+sign-off run on its database (recorded in `runs/signoff.csv`). The clock
+tree check then extracted every corner with the platform's pattern rules; it
+now uses the kit's max, nom and min rules, as the sign-off does, and has not
+yet run on a routed database with them. Timing figures rest on the SRAMs'
 typical-only Liberty, derated by 10%, and are estimates where an SRAM path is
 the worst one.
 
@@ -125,8 +155,8 @@ the worst one.
 | Recovery at ss, every reset pin and domain | >= 0 | +3.788 ns (core), ports +15.635 to +16.107 ns; 1,693 pins, all timed | `make reset-timing`, signoff-6's parasitics |
 | Removal at ff, every reset pin and domain | >= 0 | +0.171 ns (port 2), core +0.342 ns | `make reset-timing`, signoff-6's parasitics |
 | Port rejoin after reset release | 3 symbol periods (4,968 core cycles) | 1,433 cycles (0.87 periods) on the RTL, 1,463 on the netlists | `test=clock_restart`, signoff-6 |
-| Core and configuration skew at ss / tt / ff | 0.6 ns | 0.564 / 0.343 / 0.244 ns | `make check-clock-tree`, eco-7 |
-| Core and configuration insertion at ss / tt / ff | 3.5 ns | 3.373 and 3.195 / 1.958 and 1.855 / 1.342 and 1.275 ns | `make check-clock-tree`, eco-7 |
+| Core and configuration skew at ss / tt / ff | 0.6 ns | 0.564 / 0.343 / 0.244 ns, on the platform's pattern rules at every corner | `make check-clock-tree`, eco-7 |
+| Core and configuration insertion at ss / tt / ff | 3.5 ns | 3.373 and 3.195 / 1.958 and 1.855 / 1.342 and 1.275 ns, on the platform's pattern rules; the flow's balance on the kit's max rules ended at 3.480 ns (route-5) | `make check-clock-tree`, eco-7 |
 | Port skew at ss / tt / ff, worst port | 0.5 ns | 0.237 / 0.136 / 0.094 ns | `make check-clock-tree`, eco-7 |
 | Port insertion at ss / tt / ff, worst port | 3.0 ns | 1.848 / 1.056 / 0.726 ns | `make check-clock-tree`, eco-7 |
 | Cells | 37,000 planned | 39,220 synthesized; 58,154 placed in eco-7 without taps and fill, 7,012 of them diodes | signoff-6, `make cell-breakdown` |
@@ -210,8 +240,9 @@ ECO stage 98 seconds, and the whole `make signoff` 2 hours 56 minutes.
 Release 1.0's flow (commit e4c7dcf) routed the block twice and took longer
 than a session; run record rebuild-1 gives its stage times.
 
-Other targets: `make bench` (every bench run, including `read_end`, which
-the sign-off bench cannot hold, since it takes 12 runs at most), `make
+Other targets: `make bench` (every bench run; the sign-off's bench takes
+design.json's twelve, and the other six, `read_end` and the five runs of the
+RTL repairs, are its extra bench for coverage and mutants), `make
 bench-cases` (the bench on broken RTL copies, each of which must fail), `make
 cts`, `make groute` and `make route` (the flow to each stage), `make views`
 (GDS, abstract LEF, Liberty models for func and shift at ss, tt and ff,
@@ -252,8 +283,9 @@ uses ImageMagick's `convert`.
 
 ## State
 
-Release 1.0 is **signed off** at this level; the flow in this commit is
-release 1.1's, whose sign-off run fails one check (see "Release 1.1"). The
+Release 1.0 is **signed off** at this level; the RTL and the flow in this
+commit are release 1.1's, which has no sign-off run yet (see "Release
+1.1"). The
 whole sign-off run signoff-6 (`signoff run signoff/screechowl_tdf.toml -j 4 --record`, at commit
 fe4034f) ends SIGNOFF PASS with 30 checks passed: bench, gate-level
 simulation, equivalence, RTL rules, coverage, mutants, placement, macros,
@@ -269,10 +301,11 @@ electrical passing and stopped on the two stale rows of `signoff/pending`
 same database, followed by `make reset-timing` and `make cell-breakdown`,
 which pass (run record signoff-6).
 
-**RTL freeze.** The RTL is frozen at its last change, 4c88ce0; the later
-change to `tdf_port_engine.sv` is inside a simulation-only block. A later RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit. The outline is 3,672 x 1,836 um (die area 6,741,792 um2), a 2:1
+**RTL freeze.** The RTL is frozen at its last change, 204a0d7, which
+repairs the upstream feed, the write-one pulses and the lane's written range
+after release 1.0; each repair came with a bench run that fails on release
+1.0's RTL (c0d3d41, run record signoff-11). A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit. The outline is 3,672 x 1,836 um (die area 6,741,792 um2), a 2:1
 rectangle from 45.9% starting utilization of the synthesized netlist with the
 macros.
 
@@ -302,17 +335,23 @@ global route without overflow, DRC, LVS, antenna, IR drop and the views.
 
 Open, each with its figure:
 
-- Release 1.1 sign-off: signoff-10b fails only `clocks` (194 clock pins
-  over 150 ps of slew at tt, behind 15 `clkbuf_8` leaves of 12 to 21 sinks;
-  run record signoff-10). Not yet fixed: `clkbuf_16` leaves throughout
-  would cost about 3 mW and leave the worst leaf at 152 ps on the same
-  wires, so the next run resizes or splits only the leaves over a bound.
-  `make signoff` from an empty build folder (target 4) now ends in 2 hours
-  56 minutes; it is met once that run ends SIGNOFF PASS. Its earlier
-  attempts: in-session passes that did not converge (signoff-7), held
-  routes (signoff-8), and diodes on the estimate with no antenna repeaters,
-  which made the passes converge (signoff-10). The release run follows a
-  passing run.
+- Sign-off of the repaired RTL and of release 1.1: none yet. signoff-10b,
+  on release 1.0's RTL, failed only `clocks` (194 clock pins over 150 ps of
+  slew at tt behind 15 `clkbuf_8` leaves; run record signoff-10). The flow
+  now resizes the leaves over 0.22 ns of slew at ss and splits those still
+  over: on signoff-11t's database after one repair pass, no register clock
+  pin was over 150 ps at tt (worst 143 ps), and the sign-off has not judged
+  it. signoff-11, with the repaired RTL, did not reach its sign-off run in
+  this commit's session. `make signoff` from an empty build folder (target
+  4) ended in 2 hours 56 minutes in signoff-10b; it is met once such a run
+  ends SIGNOFF PASS. Its earlier attempts: in-session passes that did not
+  converge (signoff-7), held routes (signoff-8), and diodes on the estimate
+  with no antenna repeaters, which made the passes converge (signoff-10).
+  The release run follows a passing run.
+- Clock tree targets on the kit's rules: the flow's balance at ss on the
+  max extraction ended at 3.480 ns of insertion in release 1.0 and 3.509 ns
+  in route-5, against 3.5 ns, and at 3.447 ns in signoff-11's first pass;
+  the check on a final database with the kit's rules has not run yet.
 - The ECO stage's route in a new session: on signoff-10's trial database it
   stopped with DRT-1231 on a pin that it had not touched, after one diode.
   A retry that removes that pin's net's wires (tried outside the flow) got
@@ -338,20 +377,30 @@ Open, each with its figure:
   antenna diodes) in release 1.0, and 54,638 (3,135 diodes) in release 1.1's
   signoff-10b, with the FIFO depth at its lower limit. The plan breaks both
   down by origin.
-- Mutants: the last recorded draw (signoff-6) runs the twelve sign-off bench
-  runs and leaves two survivors. The first removes the reset of the RMC
+- Mutants: with the RTL repairs, the draw of the sign-off's mutants check
+  left four survivors on design.json's twelve runs and two with the bench's
+  other six runs as an extra bench (run record signoff-11); at a release only
+  design.json's runs count. The first survivor removes the reset of the RMC
   buffer's read arbiter pointer (`read_first_q`). The pointer decides only
   which downstream lane gets its RMC word first when two or more lanes ask in
   the same cycle, and every grant reloads it, so only the first contested
-  grant after a core reset changes order. The interface description leaves
-  the order between lanes free, so no output that it defines shows the
-  change. The second makes port 0's lane end its symbol one pair early
-  (`read_end_q`). The interface description now gives the cycle in which the
-  read of a symbol ends and the boundary at the pins, and the `read_end` run
-  places pair 1,023 across it; it fails on this mutant (`make bench-cases`),
-  and with it in the sign-off bench the draw of signoff-3 caught the mutant.
-  The sign-off bench takes twelve runs at most, so `read_end` runs in `make
-  bench` only.
+  grant after a core reset changes order; the interface description leaves
+  the order between lanes free. The second clears the upstream feed's queue
+  flag no longer when the feed drops its symbols. It changes no output: the
+  flag is read only in a read grant, which needs a pending symbol, the drop
+  clears the pending flag, and the only way back to a pending symbol (a
+  restart) clears the queue flag too. Two survivors of design.json's runs
+  alone are caught by runs that the sign-off bench cannot hold, since it
+  takes twelve runs at most: port 0's lane ending its symbol one pair early
+  (`read_end_q`, caught by `read_end` and `write_one`), and the lane's new
+  evaluation of a waiting first pair removed (caught by `framing_break`).
+- Upstream feed after the repair (specification, Upstream feed): a stop
+  drops the pairs that the feed has not read, since the scheduler then reads
+  no banks; and one symbol at a time can wait behind the pairs of an earlier
+  run, so a short symbol that the feed has not reached when the next period
+  starts is dropped without a flag. The five repair runs and `read_end` run
+  in `make bench`, CI and the sign-off's extra bench, not in the twelve runs
+  that the sign-off's gate-level simulation repeats on the netlists.
 - Bench limits: the turnaround run puts every port at the largest lead and
   upstream lag (256 pairs). The longest `pN_ds_ready` hold-off is then 3
   port cycles and the longest `pN_us_valid` gap 1, against the
