@@ -305,9 +305,13 @@ which pass (run record signoff-6).
 repairs the upstream feed, the write-one pulses and the lane's written range
 after release 1.0; each repair came with a bench run that fails on release
 1.0's RTL (c0d3d41, run record signoff-11). A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The outline is 3,672 x 1,836 um (die area 6,741,792 um2), a 2:1
-rectangle from 45.9% starting utilization of the synthesized netlist with the
-macros.
+from a report, a review or a failing test, written in its commit. The
+outline is a 2:1 rectangle from 45.9% starting utilization of the
+synthesized netlist with the macros: 3,672 x 1,836 um (die area 6,741,792
+um2) in release 1.0, and 3,677.4 x 1,838.7 um with the repaired RTL (its
+floorplan check in a clean clone of commit 83b1773). The sign-off's IR feed
+points at the strap ends (`signoff/strap_ends.toml`) follow the outline and
+are written again by `make strap-ends`.
 
 **Closed.** Function (bench, gate-level simulation, equivalence, coverage),
 timing in both modes at every corner including `clk_cfg` into `clk_core` at
