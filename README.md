@@ -75,7 +75,7 @@ exactly.
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 602,359 um2, 2.1% below 1.0 (signoff-10b, release 1.0's RTL; the repairs add about 6,800 um2 at synthesis); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.889 mW, 3.8% below 1.0 (signoff-10b, release 1.0's RTL), on a database that fails `clocks` |
 | `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; not met until it ends SIGNOFF PASS |
-| CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 794 s for `.ci/run` in a clean local clone of 583ee6e |
+| CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 918 s for `.ci/run` in a clean local clone of 05e86d2 with an empty HOME, beside a detailed route, with the extra bench |
 
 Changes so far, each with its run record:
 
@@ -181,7 +181,8 @@ The test command, which CI runs:
 It runs two halves side by side. The simulation half: the cyclic Gray
 pointer test at every FIFO depth from 6 to 12; the workload and turnaround
 runs at depths 6, 8 and 12; `signoff run signoff/screechowl_tdf.toml --only
-lock,design,bench,coverage,mutants` (about 10 minutes together). The flow
+lock,design,bench,coverage,mutants`, which runs the eighteen bench runs
+(about 12 minutes together). The flow
 half: the flow from ORFS synthesis through detailed placement (`make place`),
 then three branches side by side: the floorplan target check and its three
 failing cases, the flow check (unconstrained endpoints, macro legality,
@@ -412,8 +413,10 @@ Open, each with its figure:
   far below. A lag of 480 pairs reaches a hold-off of 212 and fails the run.
   Every run passes from a zero and from an all-ones start
   (`BENCH_PLUSARGS=+verilator+rand+reset+1 tb/build.sh`).
-- CI (met): the CI machine ran this flow's `.ci/run` (commit 5388940) in 663 s,
-  and a clean local clone of commit 583ee6e with an empty HOME in 794 s,
-  beside a detailed route on the same machine.
+- CI (met): the CI machine ran `.ci/run` (commit 5388940) in 663 s, and a
+  clean local clone of commit 05e86d2, with the extra bench, ran it with an
+  empty HOME in 918 s, beside a detailed route on the same machine. A clean
+  clone of 83b1773 had failed it on the IR feed points, which the repaired
+  RTL's larger outline moves; 05e86d2 writes them again.
 - Metal fill is not drawn, and the density rules are not checked; they are
   left to the chip (integration notes).
