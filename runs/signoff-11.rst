@@ -156,5 +156,76 @@ aside.
   (commit 206fff7). Pass 0 added 793 diodes (2,531 in all) and 1,065 cells
   and routed 2,698 nets again. That route converged more slowly than
   signoff-10b's (42,026 violations at its first iteration, 604 at its
-  ninth, 34 minutes in); signoff-11t's route of the same pass on release
-  1.0's RTL had 120 at its seventh.
+  ninth, 34 minutes in, and 0 at its end); signoff-11t's route of the same
+  pass on release 1.0's RTL had 120 at its seventh.
+- The passes, on the stage's own extraction (``pass_N.odb`` written at each
+  pass's start: the stage began at 07:44, pass 0 at 08:28, pass 1 at 09:53,
+  pass 2 at 10:30, pass 3 at 10:45 and pass 4 at 11:05):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Before pass
+       - 0
+       - 1
+       - 2
+       - 3
+       - 4
+     * - slew pins
+       - 781
+       - 218
+       - 7
+       - 0
+       - 0
+     * - capacitance misses
+       - 12
+       - 4
+       - 0
+       - 0
+       - 0
+     * - antenna nets
+       - 347
+       - 129
+       - 30
+       - 6
+       - 2
+     * - setup at ss
+       - -2.386 ns
+       - -0.054 ns
+       - -0.071 ns
+       - +0.092 ns
+       - +0.092 ns
+     * - hold at ff
+       - +0.038 ns
+       - +0.045 ns
+       - +0.023 ns
+       - +0.023 ns
+       - +0.024 ns
+     * - diodes after the pass
+       - 2,531
+       - 2,851
+       - 2,923
+       - 2,941
+       - not reached
+     * - cells more / nets routed again
+       - 1,065 / 2,698
+       - 524 / 608
+       - 88 / 108
+       - 19 / 21
+       - not reached
+
+  The session ended during pass 4, which stopped the run: the stage had
+  not ended, and no ECO stage, GDS, own check or sign-off run was reached.
+  Pass 0 took 85 minutes, against 24.5 in signoff-10b; the later passes
+  took 37, 15 and 20 minutes. Setup stood at -0.071 ns before pass 2 and
+  at +0.092 ns before pass 3; which paths pass 2 repaired was not read.
+
+Next
+----
+
+- ``make signoff`` from an empty build folder at the start of a session,
+  on the flow without the late leaf step (206fff7), then the release run if
+  it passes.
+- The clock tree check on the kit's rules on that run's final database:
+  the balance ended at 3.447 ns of insertion here, against 3.5.
+- Why pass 0's route converges slowly on the repaired RTL.

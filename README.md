@@ -60,10 +60,15 @@ splits the leaves over a bound.
 
 The first `make signoff` from an empty build folder with the repairs,
 signoff-11 (commits 965d359 and 7eda912, run record signoff-11), was still
-in its detailed route stage when this commit was made: synthesis gave
-40,366 cells (39,220 in release 1.0), the global route was reached in 23
-minutes, and the first repair pass resized 48 clock leaves and split 3. No
-sign-off run exists yet for the repaired RTL, and none for release 1.1.
+in its detailed route stage when this commit was made, and stopped with the
+session. Synthesis gave 40,366 cells (39,220 in release 1.0), the global
+route was reached in 23 minutes, and the first repair pass resized 48 clock
+leaves and split 3. Before the fourth pass (3 hours 25 minutes after the
+start) the stage's extraction found no slew or capacitance miss, 6 antenna
+nets, setup +0.092 ns and hold +0.023 ns, and before the fifth (3 hours 45
+minutes) 2 antenna nets. The first pass took 85 minutes, against 24.5 in
+signoff-10b. No sign-off run exists yet for the repaired RTL, and none for
+release 1.1.
 
 Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
 repeated eco-7's passes and signoff-6's slack, power and IR figures
@@ -74,7 +79,7 @@ exactly.
 | Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | FAIL on `clocks` only (194 clock pins over 150 ps at tt, signoff-10b, release 1.0's RTL); no run of the repaired RTL; no release run |
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 602,359 um2, 2.1% below 1.0 (signoff-10b, release 1.0's RTL; the repairs add about 6,800 um2 at synthesis); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.889 mW, 3.8% below 1.0 (signoff-10b, release 1.0's RTL), on a database that fails `clocks` |
-| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; not met until it ends SIGNOFF PASS |
+| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; with the repaired RTL (signoff-11), the detailed route stage was in its fourth pass at 3 h 25 min when the session ended it; not met until a run ends SIGNOFF PASS |
 | CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 918 s for `.ci/run` in a clean local clone of 05e86d2 with an empty HOME, beside a detailed route, with the extra bench |
 
 Changes so far, each with its run record:
@@ -346,10 +351,10 @@ Open, each with its figure:
   now resizes the leaves over 0.22 ns of slew at ss and splits those still
   over: on signoff-11t's database after one repair pass, no register clock
   pin was over 150 ps at tt (worst 143 ps), and the sign-off has not judged
-  it. signoff-11, with the repaired RTL, did not reach its sign-off run in
-  this commit's session. `make signoff` from an empty build folder (target
-  4) ended in 2 hours 56 minutes in signoff-10b; it is met once such a run
-  ends SIGNOFF PASS. Its earlier attempts: in-session passes that did not
+  it. signoff-11, with the repaired RTL, was stopped in its detailed route
+  stage's fourth pass by the end of its session, before its sign-off run.
+  `make signoff` from an empty build folder (target 4) ended in 2 hours 56
+  minutes in signoff-10b; it is met once such a run ends SIGNOFF PASS. Its earlier attempts: in-session passes that did not
   converge (signoff-7), held routes (signoff-8), and diodes on the estimate
   with no antenna repeaters, which made the passes converge (signoff-10).
   The release run follows a passing run.
