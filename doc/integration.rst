@@ -58,6 +58,12 @@ its own count plus the same margin.
 Once running, every strobe must fall four core cycles before a superframe
 boundary. A strobe anywhere else realigns that copy and sets ``FLAGS.realign``.
 
+To stop and start again, software clears ``CTRL.enable`` on both copies. Each
+upstream feed then drops its pending symbols without a flag, and each port's
+next upstream pair is a first pair. Software then writes a new ``START_COUNT``
+ahead of ``STROBE_COUNT`` to both copies and sets ``CTRL.enable``, as in steps 3
+and 4 above; tags count from 0 again at the new start.
+
 In the ``strobe`` run of signoff-5, a strobe one core cycle after the reset
 release was not counted, and one two to four cycles after it was counted once.
 With ``START_COUNT`` two strobes ahead, the first strobe did not start the
@@ -114,11 +120,12 @@ port N's clock is stopped:
   ``FLAGS.underrun[N]`` is set. The commit bit of an RMC frame that the lane
   was sending clears when the read ends (988 core cycles after the stop in the
   ``clock_stop`` run of signoff-5).
-* Upstream, feed N falls behind ``vec_us`` and keeps its pending symbols,
-  across downstream periods too. When the next ``vec_us`` write would reach a
-  pair that it has not read (the specification's rule, Upstream feed), the
-  feed drops its pending symbols and sets ``FLAGS.us_overrun[N]``.
-* No AXI access waits on a port or a lane.
+* Upstream, feed N falls behind ``vec_us`` and follows the specification's
+  rules (Upstream feed): when it is overrun it drops its pending symbols and
+  sets ``FLAGS.us_overrun[N]``, and the port then sees a short symbol followed
+  by a first pair. Software reads and clears the flag; the feed needs nothing
+  else to join again.
+* No AXI access waits on port N.
 
 After ``port_rst_n[N]`` is released, port N has rejoined when one whole symbol
 in either direction passes its link correctly, within the limit that the
@@ -569,7 +576,10 @@ SRAM of bank (1, odd), and one SRAM output at 27.77 fF against 27.56) were
 fixed in the ECO stage of eco-7, which spaces repeaters along paths round the
 SRAMs and buffers every SRAM output above 90% of its limit (run record
 eco-7). The block has no fill and no density check.
-The longest hold-offs that the specification gives on the port links
-(``pN_ds_ready`` low for 120 port cycles, ``pN_us_valid`` low for 240) are
-bounds that the design stays far below. The ``turnaround`` run of signoff-6 at
+The longest hold-offs that the specification gives for the turnaround
+interlock (``pN_ds_ready`` low for 120 port cycles, ``pN_us_valid`` low for
+240) are bounds that the design stays far below. A first pair after a framing
+break waits until the read has passed the pairs already written, for which
+the specification gives no bound; at the largest lead that is of the order of
+one port cycle for each pair of lead, not simulated. The ``turnaround`` run of signoff-6 at
 the largest lead and lag reaches 3 and 1 port cycles.

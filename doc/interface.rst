@@ -193,6 +193,9 @@ Timing at the pins
   cycle, so the pairs behind it follow one a cycle until they are back at
   E + 2. In an upstream period a ``vec_us`` beat takes the bank's write port
   first, and the interlock can hold the lane.
+* A write of 1 to ``FLAGS``, ``RMC_COMMIT`` or ``RMC_RELEASE`` acts in one core
+  cycle, the one that begins on the edge where that write's ``axi_bvalid``
+  rises. A hardware event in that core cycle wins (`Where requests meet`_).
 
 End of a downstream symbol
 --------------------------
@@ -363,7 +366,7 @@ Configuration registers reset to 0, except ``FRAME`` (``MF`` 4, ``MDS`` 2,
      - port N's downstream link broke the symbol framing
    * - 19:16
      - ``us_overrun``
-     - ``vec_us`` overran pairs that feed N had not read (Specification, Upstream feed)
+     - the next ``vec_us`` write would have reached a pair that feed N had not read (Specification, Upstream feed)
    * - 23:20
      - ``rmc_idle``
      - port N's RMC symbol carried the idle frame
@@ -422,6 +425,9 @@ Where requests meet
    * - ``RMC_RELEASE`` and an upstream frame's last word
      - ready bit
      - the frame wins and the bit stays set
+   * - ``RMC_RELEASE`` and beat 0 of port N's upstream RMC symbol
+     - ready bit
+     - the lane sees the bit still set: it drops the frame and sets ``FLAGS.rmc_us_drop[N]``
    * - ``RMC_COMMIT`` set and the lane's end of symbol
      - commit bit
      - the lane clears only the frame it sent, and a commit while the bit is still set changes nothing. A commit during an RMC symbol that carries the idle frame stays for the next RMC symbol.

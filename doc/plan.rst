@@ -149,7 +149,8 @@ cycles after ``rst_n`` is released, so that both copies count it.
 
 Clearing ``CTRL.enable`` stops the scheduler at once. It then reads no banks,
 sends no beats, and the lanes discard every pair from the ports. Beats already
-issued and error beats already due still leave, within six cycles.
+issued and error beats already due still leave, within six cycles. The
+upstream feeds drop their pending symbols (`Upstream feed`_).
 ``POSITION`` and ``PROBE_INDEX`` keep their last values. A new start needs a
 new match of the strobe count.
 
@@ -171,7 +172,8 @@ strobe one or two cycles late (also one or two cycles after a realigning
 strobe) restarts the superframe that has just begun without advancing them a
 second time, while the symbol number advances, as at every period start. A
 downstream symbol that a lane joined before a realign keeps the kind and
-probe element it was joined with.
+probe element it was joined with. An upstream symbol that a realign cuts
+reaches the port as a short symbol (`Upstream feed`_).
 
 Symbol kinds
 ~~~~~~~~~~~~
@@ -229,8 +231,8 @@ clear. A pair with ``first`` set ends the symbol early and is taken as a new
 first pair; a pair with another tag ends the symbol and is dropped. Both set
 ``FLAGS.ds_framing[N]``. Pairs that arrive while the lane is not joined are
 dropped. While the scheduler is stopped, every pair is dropped without a flag.
-A first pair that does not follow a whole symbol is taken only once the read
-has passed every pair that the lane has written, so that those pairs are still
+A first pair that does not carry the tag after a symbol that ended whole is
+taken only once the read has passed every pair that the lane has written, so that those pairs are still
 read, and the port waits on ``pN_ds_ready`` until then.
 
 The lane ends its symbol when pair 1,023 is written, or when the common-frame
@@ -372,12 +374,16 @@ A symbol ends with the last beat written in its period, counting a beat that is
 still on its way from the pins to the banks at the next period start. A realign
 that cuts an upstream symbol, or a period with fewer than 1,024 beats, therefore
 gives a short symbol, whose written pairs the feed still reads. A symbol that
-starts while the feed still has pairs of an earlier one to read, for example
-after a downstream period, follows them from its first pair. One such symbol
-waits at a time: if the next period starts before the feed has reached it,
-which only a short symbol allows, the feed drops it without a flag. Clearing
-``CTRL.enable`` drops the pending symbols at once. The port gets the pairs
-already read, and its next pair is a first pair of the next run.
+starts while the feed still has pairs of an earlier one to read extends the run
+that the feed reads when it carries the tag after a symbol that ended whole.
+Any other such symbol, after a short symbol or a downstream period, waits
+behind those pairs and follows them from its first pair. One symbol waits at a
+time: if the next period starts before the feed has reached it, which only a
+short symbol allows, the feed drops it without a flag. Clearing
+``CTRL.enable`` drops the pending symbols at once, because tags count from 0
+again at the next start. The port gets the pairs already read, including one
+read in the first stopped cycle, and its next pair is a first pair of the next
+run.
 
 The feed is overrun when the next ``vec_us`` write would reach a pair that it
 has not read, or one of the eight slots before ``FR``. While ``vec_us`` writes
@@ -472,7 +478,8 @@ registered, because the 12.6 ns budgets at both ends leave no time for a path
 from an AXI input to an AXI output. Accesses to the RMC buffer and the probe
 store cross to the core clock through a request and acknowledge pair that holds
 each level for a whole configuration cycle, and take a few cycles. No access
-waits on a port or a lane.
+waits on a port, and an access to the RMC buffer waits a few cycles at most
+behind an upstream lane.
 
 The probe store's read-write port serves AXI and its read port serves the
 scheduler. An AXI access in a cycle where the scheduler reads is delayed by one

@@ -390,12 +390,12 @@ Open, each with its figure:
 - Mutants: with the RTL repairs, the draw of the sign-off's mutants check
   left four survivors on design.json's twelve runs and two with the bench's
   other six runs as an extra bench (run record signoff-11); at a release only
-  design.json's runs count. The first survivor removes the reset of the RMC
+  design.json's runs count. Survivor 13 removes the reset of the RMC
   buffer's read arbiter pointer (`read_first_q`). The pointer decides only
   which downstream lane gets its RMC word first when two or more lanes ask in
   the same cycle, and every grant reloads it, so only the first contested
   grant after a core reset changes order; the interface description leaves
-  the order between lanes free. The second clears the upstream feed's queue
+  the order between lanes free. Survivor 22 clears the upstream feed's queue
   flag no longer when the feed drops its symbols. It changes no output: the
   flag is read only in a read grant, which needs a pending symbol, the drop
   clears the pending flag, and the only way back to a pending symbol (a
@@ -405,10 +405,11 @@ Open, each with its figure:
   (`read_end_q`, caught by `read_end` and `write_one`), and the lane's new
   evaluation of a waiting first pair removed (caught by `framing_break`).
 - Upstream feed after the repair (specification, Upstream feed): a stop
-  drops the pairs that the feed has not read, since the scheduler then reads
-  no banks; and one symbol at a time can wait behind the pairs of an earlier
-  run, so a short symbol that the feed has not reached when the next period
-  starts is dropped without a flag. The five repair runs and `read_end` run
+  drops the pairs that the feed has not read, since tags count from 0 again
+  at the next start; and one symbol at a time can wait behind the pairs of an
+  earlier run, so a short symbol that waits behind an earlier run and that the
+  feed has not reached when the next period starts is dropped without a
+  flag. The five repair runs and `read_end` run
   in `make bench`, CI and the sign-off's extra bench, not in the twelve runs
   that the sign-off's gate-level simulation repeats on the netlists.
 - Bench limits: the turnaround run puts every port at the largest lead and
