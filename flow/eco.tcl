@@ -37,6 +37,9 @@ if {$slew_misses + $cap_misses + $antennas > 0 || [worst_slack -max] < 0 || [wor
   remove_fillers
   global_route -congestion_iterations 20 -allow_congestion
   repair_passes eco 3 ""
+  # As in the detailed route stage: the tie cells' padding served legalization, and the check leaves it
+  # out (signoff-12's ECO stage stopped with DPL-0033, a failed padding check on two flops).
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
   check_placement -verbose

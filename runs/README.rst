@@ -90,3 +90,8 @@ the runs that decided something.
   RTL repairs, the clock leaf change and its trial on the detailed route
   stage, the clock tree check on the kit's rules, and the first ``make
   signoff`` with all of them.
+* ``signoff-12.rst``: ``make signoff`` of the repaired RTL from an empty
+  build folder, stopped in the ECO stage after 5 h 16 min; the detailed
+  route stage's own setup figure against a new timer session's, the
+  antenna net that diodes do not mend, and the clock trees at ss after the
+  balance's route.

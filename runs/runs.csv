@@ -46,3 +46,4 @@ signoff-10t,2026-12-25,f6b5bf4 with diodes on the estimate,detailed route stage 
 signoff-10b,2026-12-25,85ef0d2,make signoff from an empty build folder (2 h 56 min); sign-off run fails only clocks (194 clock pins over 150 ps at tt); figures from the sign-off run,0.133,0.000,0.028,0,0,6624661,54638
 signoff-11t,2026-12-26,f47f8b0,detailed route stage alone on 6 threads from the global route of release 1.0's RTL; stopped in the route of pass 1 (figures on the stage's own extraction before pass 1),0.086,,0.039,,,6624661,
 signoff-11,2026-12-26,965d359 then 7eda912,make signoff from an empty build folder with the repaired RTL; stopped by the end of its session in pass 4 of the detailed route stage (figures on the stage's own extraction before pass 4),0.092,,0.024,,,6644623,
+signoff-12,2026-12-26,5da4782,make signoff from an empty build folder with the repaired RTL; stopped by an error in the ECO stage after 5 h 16 min (setup and antenna from a new timer session on the detailed route database with the kit's max extraction),-0.292,,0.037,,,6644623,

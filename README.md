@@ -67,7 +67,21 @@ leaves and split 3. Before the fourth pass (3 hours 25 minutes after the
 start) the stage's extraction found no slew or capacitance miss, 6 antenna
 nets, setup +0.092 ns and hold +0.023 ns, and before the fifth (3 hours 45
 minutes) 2 antenna nets. The first pass took 85 minutes, against 24.5 in
-signoff-10b. No sign-off run exists yet for the repaired RTL, and none for
+signoff-10b.
+
+The next, signoff-12 (commit 5da4782, run record signoff-12), ran to the
+ECO stage and stopped there with an error after 5 hours 16 minutes, before
+any GDS, own check or sign-off run. The detailed route stage took 4 hours
+31 minutes and ended, by its own figures, with setup +0.07 ns and one
+antenna net. A new timer session on its database reads setup -0.292 ns
+(from a configuration register into upstream lanes 3 and 1), as the ECO
+stage did, and so did one on the database before its last pass, so the
+stage's own slack figures were too high; the cause was not found. The ECO
+stage's passes took setup to -1.522 ns, and its placement check then failed
+on the tie cells' padding, which it now clears as the detailed route stage
+does. After the first pass's route, the clock tree check at ss on the kit's
+max rules found 3.543 ns of core and 3.534 ns of configuration insertion,
+against 3.5. No sign-off run exists yet for the repaired RTL, and none for
 release 1.1.
 
 Release 1.0 is rebuilt from commit e4c7dcf: run record rebuild-1 did so and
@@ -76,10 +90,10 @@ exactly.
 
 | Target | Bar | Release 1.0 | Release 1.1 so far |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | FAIL on `clocks` only (194 clock pins over 150 ps at tt, signoff-10b, release 1.0's RTL); no run of the repaired RTL; no release run |
+| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | FAIL on `clocks` only (194 clock pins over 150 ps at tt, signoff-10b, release 1.0's RTL); the repaired RTL's runs stopped before their sign-off run (signoff-11 by the session's end, signoff-12 by an error in the ECO stage, with setup at -0.292 ns on the detailed route database); no release run |
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 602,359 um2, 2.1% below 1.0 (signoff-10b, release 1.0's RTL; the repairs add about 6,800 um2 at synthesis); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.889 mW, 3.8% below 1.0 (signoff-10b, release 1.0's RTL), on a database that fails `clocks` |
-| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; with the repaired RTL (signoff-11), the detailed route stage was in its fourth pass at 3 h 25 min when the session ended it; not met until a run ends SIGNOFF PASS |
+| `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; with the repaired RTL, the detailed route stage was in its fourth pass at 3 h 25 min when the session ended signoff-11, and took 4 h 31 min in signoff-12, which stopped in the ECO stage at 5 h 16 min; not met until a run ends SIGNOFF PASS |
 | CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 918 s for `.ci/run` in a clean local clone of 05e86d2 with an empty HOME, beside a detailed route, with the extra bench |
 
 Changes so far, each with its run record:
@@ -353,6 +367,13 @@ Open, each with its figure:
   pin was over 150 ps at tt (worst 143 ps), and the sign-off has not judged
   it. signoff-11, with the repaired RTL, was stopped in its detailed route
   stage's fourth pass by the end of its session, before its sign-off run.
+  signoff-12 stopped with an error in the ECO stage (run record
+  signoff-12): the detailed route database has setup -0.292 ns in a new
+  timer session, where the stage's own figure was +0.07 ns, and one antenna
+  net (`channel_net_777`, met5 side-area ratio 7,514 against 6,612) that
+  two rounds of diodes did not mend. Why the stage's own slack reads higher
+  than a new session's is not known, and the passes and the ECO stage
+  decide on it, so it comes before the next run.
   `make signoff` from an empty build folder (target 4) ended in 2 hours 56
   minutes in signoff-10b; it is met once such a run ends SIGNOFF PASS. Its earlier attempts: in-session passes that did not
   converge (signoff-7), held routes (signoff-8), and diodes on the estimate
@@ -360,14 +381,30 @@ Open, each with its figure:
   The release run follows a passing run.
 - Clock tree targets on the kit's rules: the flow's balance at ss on the
   max extraction ended at 3.480 ns of insertion in release 1.0 and 3.509 ns
-  in route-5, against 3.5 ns, and at 3.447 ns in signoff-11's first pass;
-  the check on a final database with the kit's rules has not run yet.
+  in route-5, against 3.5 ns, and at 3.447 ns in the first pass of
+  signoff-11 and signoff-12. After that pass's route, the check at ss on
+  the kit's max rules found 3.543 ns of core and 3.534 ns of configuration
+  insertion (skew 0.429 ns, ports 1.928 ns at most), so the core and
+  configuration insertion targets are missed by 0.04 ns on the repaired
+  RTL's layout; no final database was measured. Cause: five groups of
+  sinks end within 0.05 ns of the target, and the taps behind a stage that
+  the balance took out came 0.09 to 0.15 ns later than it had estimated,
+  since it counts a joined net's wire as a lumped load. The insertion
+  counts from the clock edge at the constraints' `clkbuf_8` driver, whose
+  delay into the pin's 0.164 pF is 0.33 ns at ss. Attempts so far: the
+  balance on extracted wires (eco-1, eco-2, route-5), resized and split
+  leaves (signoff-11), leaves resized for their arrival, which made it later
+  (signoff-11).
 - The ECO stage's route in a new session: on signoff-10's trial database it
   stopped with DRT-1231 on a pin that it had not touched, after one diode.
   A retry that removes that pin's net's wires (tried outside the flow) got
   past the error, but the route then left 29 shorts after two clean-up
   rounds. The detailed route stage does not need the ECO stage when it ends
-  clean, as in signoff-10b; a late change on the routed database does.
+  clean, as in signoff-10b; a late change on the routed database does. In
+  signoff-12 its routes in a new session ran without DRT-1231, but its
+  second pass took setup from -0.155 to -1.522 ns (cause not read), and it
+  stopped on the tie cells' padding in its placement check (now cleared
+  before the check).
 - Release 1.1 area: 602,359 um2 of standard cells in signoff-10b, 2.1%
   below release 1.0's 615,256 against the 5% bar (584,494). Attempts: the flow's changes (10% repair margin, `clkbuf_8`
   tree leaves, the `scan_en` tree by position, diodes only after the route:
