@@ -242,7 +242,7 @@ proc loads_of {inst} {
 
 # A buffer taken out leaves the longer of its two nets: its driver moves onto the output net when that
 # one is longer, and its loads onto the input net otherwise. The merged net loses its extracted
-# parasitics, so until the route it carries the two wires' capacitance as a load.
+# parasitics, so it carries the two wires' capacitance as a load.
 proc wire_capacitance {net} {
   # The report is captured in the global scope.
   set ::wire_net [$net getName]
@@ -439,8 +439,11 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$slowed} break
 }
 
-# The loads stood in for wires until the route, whose extraction gives them.
-foreach name $wire_loads {
-  set_load 0 [get_nets $name]
-}
+# The loads stay for the rest of the session. A net's load overrides its parasitics in the timer, and
+# set_load 0 is a load too, so the balance that ended with it made every later pass time the joined
+# nets with no wire: signoff-12's stage read setup +0.071 ns where a new session reads -0.291 ns on the
+# same database and extraction. The timer has no command that takes a load away, a net deleted with its
+# load left a stale value behind, and read_spef drops the placement estimate of every net that the
+# SPEF does not hold. The stage's later passes therefore time these nets with their lumped wire
+# capacitance and without its resistance; a new session, as in the ECO stage, reads their extraction.
 source flow/tree_constraints.tcl

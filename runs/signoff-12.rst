@@ -103,13 +103,36 @@ The same session on ``pass_5.odb`` (the database that the stage read as
 +0.071 ns before pass 5) gives -0.291 ns, with or without a placement
 estimate under the extraction, so the miss was there before the stage's
 last passes and the stage's own figures were too high. With the derates
-removed the same session reads +0.56 ns, so the difference is not the
-derates alone; its cause was not found. The worst paths run from
+removed the same session reads +0.56 ns, so the derates are not the cause.
+
+Cause. The clock balance gives each net that it joins when it takes a
+stage out (``cfg_delay_net``, ``core_row_west_net`` and
+``core_row_east_net`` here) the capacitance of its two wires with
+``set_load``, and ended with ``set_load 0`` on them. In the timer a net's
+load overrides its parasitics, and 0 is a load too: in the new session on
+``pass_5.odb``, ``report_net cfg_delay_net`` shows 0.1945 pF of wire from
+the extraction and 0 after ``set_load 0``, and the worst setup slack goes
+from -0.291 to +0.07 ns, the stage's own figure. So every pass after the
+balance timed those three clock nets with no wire, and the launch clock of
+the failing paths, which runs through ``cfg_delay_net``, came about 0.36 ns
+early. With each of the three given its extracted wire capacitance
+instead, the same session reads -0.265 ns. Two other ways were tried in
+sessions of their own and dropped: moving a joined net's pins to a new net
+and deleting the old one left a stale load behind (a wire capacitance of
+-1.1e13 pF and a slack of -1.8e13 ns in that session); and ``read_spef``,
+with or without ``-increment``, dropped the placement estimate (0.172 pF)
+of a net that the SPEF does not hold, so a renamed net had no wire. The worst paths run from
 ``u_regs.g_reg[8].g_byte[1].byte_q[3]`` (``clk_cfg``) to the saturation
 registers of upstream lanes 3 and 1 (``clk_core``): -0.292, -0.217 and
 -0.093 ns, with the 0.75 ns between the two clocks and the launch clock
 through the delay cell that the balance put ahead of ``cfg_gates_3``
 (0.414 ns).
+
+ECO stage. On its ``pass_2.odb`` and extraction, a new session reads the
+same -1.522 ns, from the same configuration register into upstream lane 0:
+on that path the repair buffer ``place18248`` (``buf_6``) drives 0.569 pF
+with 1.68 ns of slew after the pass's route. Whether the repair gave it far
+loads or the route a long detour was not read.
 
 Antenna. The net that stays is ``channel_net_777`` into
 ``u_beat_in.beat_data[188]``: its met5 side-area ratio is 7,514 against the
@@ -159,15 +182,20 @@ Changes after the run
 
 - The ECO stage sets the tie cells' padding to 0 before its fillers and its
   placement check, as the detailed route stage does.
+- The clock balance no longer ends with ``set_load 0``: a joined net keeps
+  its lumped wire capacitance for the rest of the detailed route stage's
+  session, 0.026 ns of setup from the new session's figure on
+  ``pass_5.odb`` instead of 0.36 ns. Not yet run through a stage.
 
 Next
 ----
 
-- Find why the detailed route stage's own slack differs from a new session's
-  on the same database and extraction (+0.071 against -0.291 ns before pass
-  5), before another run: the passes and the ECO stage decide on that
-  figure.
-- Find why the ECO stage's second pass took setup from -0.155 to -1.522 ns.
+- The lumped loads leave the joined nets without their wires' resistance in
+  the detailed route stage. A pi model annotated on each joined net
+  (``set_pi_model``), which the extraction after the route replaces, would
+  take it in; not tried.
+- Find why the ECO stage's second pass left ``place18248`` driving 0.569
+  pF (setup -0.155 to -1.522 ns).
 - The antenna net that diodes do not mend needs another remedy, such as a
   repeater beside its gate.
 - Clock insertion at ss: five groups of sinks end within 0.05 ns of the

@@ -76,7 +76,12 @@ any GDS, own check or sign-off run. The detailed route stage took 4 hours
 antenna net. A new timer session on its database reads setup -0.292 ns
 (from a configuration register into upstream lanes 3 and 1), as the ECO
 stage did, and so did one on the database before its last pass, so the
-stage's own slack figures were too high; the cause was not found. The ECO
+stage's own slack figures were too high. The cause: the clock balance ended
+with `set_load 0` on the three clock nets that it joins, and a net's load
+overrides its extraction in the timer, so the stage's later passes timed
+them with no wire; the balance now leaves their lumped wire capacitance,
+which brings the stage's figure within 0.026 ns of a new session's on the
+same database (not yet run through a stage). The ECO
 stage's passes took setup to -1.522 ns, and its placement check then failed
 on the tie cells' padding, which it now clears as the detailed route stage
 does. After the first pass's route, the clock tree check at ss on the kit's
@@ -371,9 +376,11 @@ Open, each with its figure:
   signoff-12): the detailed route database has setup -0.292 ns in a new
   timer session, where the stage's own figure was +0.07 ns, and one antenna
   net (`channel_net_777`, met5 side-area ratio 7,514 against 6,612) that
-  two rounds of diodes did not mend. Why the stage's own slack reads higher
-  than a new session's is not known, and the passes and the ECO stage
-  decide on it, so it comes before the next run.
+  two rounds of diodes did not mend. The stage's own slack read 0.36 ns
+  higher than a new session's, because the clock balance ended with
+  `set_load 0` on the nets that it joins; it now keeps their lumped wire
+  capacitance (0.026 ns from a new session's figure on the same database),
+  which no run has carried through yet.
   `make signoff` from an empty build folder (target 4) ended in 2 hours 56
   minutes in signoff-10b; it is met once such a run ends SIGNOFF PASS. Its earlier attempts: in-session passes that did not
   converge (signoff-7), held routes (signoff-8), and diodes on the estimate
