@@ -47,9 +47,10 @@ a downstream period, and missed an overrun a ring or more behind; the
 write-one pulses of `FLAGS`, `RMC_COMMIT` and `RMC_RELEASE` acted on two core
 edges, so an event on the first was lost; and a lane framing break lost the
 pairs already written. It measures the clock trees at the sign-off's
-corners, and recovers area and power through the flow, with the constraints
-and limits of release 1.0, building the block with one detailed route. Its
-RTL and flow are in this commit. It is not signed off, and release 1.0, with
+corners and builds the block with one detailed route, with the constraints
+and limits of release 1.0. Its area and power recovery through the flow
+waits until the repaired RTL is signed off; the figures below are where it
+stood. Its RTL and flow are in this commit. It is not signed off, and release 1.0, with
 those three faults, stays the released design.
 
 The last run on release 1.0's RTL, signoff-10b at commit 85ef0d2, took 2
@@ -59,9 +60,8 @@ at tt, 194 of the 10,212 clock pins had a slew over 150 ps, behind 15
 splits the leaves over a bound.
 
 The first `make signoff` from an empty build folder with the repairs,
-signoff-11 (commits 965d359 and 7eda912, run record signoff-11), was still
-in its detailed route stage when this commit was made, and stopped with the
-session. Synthesis gave 40,366 cells (39,220 in release 1.0), the global
+signoff-11 (commits 965d359 and 7eda912, run record signoff-11), stopped
+with its session in the detailed route stage. Synthesis gave 40,366 cells (39,220 in release 1.0), the global
 route was reached in 23 minutes, and the first repair pass resized 48 clock
 leaves and split 3. Before the fourth pass (3 hours 25 minutes after the
 start) the stage's extraction found no slew or capacitance miss, 6 antenna
