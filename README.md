@@ -99,7 +99,7 @@ exactly.
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 602,359 um2, 2.1% below 1.0 (signoff-10b, release 1.0's RTL; the repairs add about 6,800 um2 at synthesis); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 71.889 mW, 3.8% below 1.0 (signoff-10b, release 1.0's RTL), on a database that fails `clocks` |
 | `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7 (3 h 2 min for the ECO stage alone); 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | one command in 2 h 56 min (signoff-10b), but it ends in the sign-off's failure on `clocks`; with the repaired RTL, the detailed route stage was in its fourth pass at 3 h 25 min when the session ended signoff-11, and took 4 h 31 min in signoff-12, which stopped in the ECO stage at 5 h 16 min; not met until a run ends SIGNOFF PASS |
-| CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 918 s for `.ci/run` in a clean local clone of 05e86d2 with an empty HOME, beside a detailed route, with the extra bench |
+| CI | 20 minutes | about 26 minutes (1,559 s) | 742 s on the CI machine for commit 23f2a47 and 663 s for 5388940; 918 s for `.ci/run` in a clean local clone of 05e86d2 with an empty HOME, beside a detailed route, with the extra bench, and 937 s for f465d98 |
 
 Changes so far, each with its run record:
 
@@ -465,7 +465,8 @@ Open, each with its figure:
   (`BENCH_PLUSARGS=+verilator+rand+reset+1 tb/build.sh`).
 - CI (met): the CI machine ran `.ci/run` (commit 5388940) in 663 s, and a
   clean local clone of commit 05e86d2, with the extra bench, ran it with an
-  empty HOME in 918 s, beside a detailed route on the same machine. A clean
+  empty HOME in 918 s, beside a detailed route on the same machine, and one
+  of commit f465d98 in 937 s. A clean
   clone of 83b1773 had failed it on the IR feed points, which the repaired
   RTL's larger outline moves; 05e86d2 writes them again.
 - Metal fill is not drawn, and the density rules are not checked; they are
