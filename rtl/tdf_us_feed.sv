@@ -77,6 +77,7 @@ module tdf_us_feed
   logic enqueue;
   logic cut;
   logic pop;
+  logic take_now;
   logic jump;
   seq_t fr_step;
   seq_t fr_next;
@@ -95,7 +96,9 @@ module tdf_us_feed
   assign fr_step      = fr_q + 1'b1;
   assign last_pair    = fr_step == fe_q;
   assign pop          = grant & last_pair & queued_q & ~period_start;
-  assign jump         = flush | drop | restart | pop | period_start;
+  // A symbol that starts in the cycle in which the last pending pair is read is taken at once.
+  assign take_now     = grant & last_pair & enqueue & ~period_start;
+  assign jump         = flush | drop | restart | pop | take_now | period_start;
   assign fr_next      = grant ? fr_step : fr_q;
 
   // The queued symbol is the one that vec_us writes, so it starts at VW's tag.
@@ -154,25 +157,25 @@ module tdf_us_feed
         pending_q <= 1'b0;
         queued_q  <= 1'b0;
       end else begin
-        fr_q <= pop ? symbol_start : fr_next;
+        fr_q <= (pop || take_now) ? symbol_start : fr_next;
 
         if (cut) begin
           fe_q     <= vw_end;
           behind_q <= 1'b1;
-        end else if (pop || append) begin
+        end else if (pop || take_now || append) begin
           fe_q     <= symbol_end;
           behind_q <= 1'b0;
         end
 
         if (cut) begin
           pending_q <= vw_end != fr_next;
-        end else if (grant && last_pair && !pop) begin
+        end else if (grant && last_pair && !pop && !take_now && !append) begin
           pending_q <= 1'b0;
         end
 
         // A period start drops the queued symbol, whose end is not kept. It can only be a short one,
         // because a whole symbol would have overrun the pending pairs.
-        if (period_start || pop) begin
+        if (period_start || pop || take_now) begin
           queued_q <= 1'b0;
         end else if (enqueue) begin
           queued_q <= 1'b1;
