@@ -1,4 +1,4 @@
-# Outline from the synthesized area
+# Outline fixed at RTL freeze, and the synthesized area in it
 source flow/settings.tcl
 
 # libraries
@@ -31,25 +31,20 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is W = 2H, and the core is the die less a margin of mx at the sides and my at top and bottom.
-# Solving (2H - 2mx)(H - 2my) = A for H, with A = (cells + macros) / utilization, then rounding H up to whole rows.
+# The die is fixed (settings), and the core is the die less a margin of mx at the sides and my at top and
+# bottom, in whole sites and rows.
 set row_site [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [ord::dbu_to_microns [$row_site getWidth]]
 set row_height [ord::dbu_to_microns [$row_site getHeight]]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {4.0 * $margin_y + 2.0 * $margin_x}]
-set constant [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set height [expr {($linear + sqrt($linear * $linear - 8.0 * $constant)) / 4.0}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {$aspect_ratio * $height}]
+set width $die_width
+set height $die_height
 set core [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 set core_area [expr {($width - 2.0 * $margin_x) * ($height - 2.0 * $margin_y)}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, target core %.0f um2 at %.0f%%" \
-  $cell_area $macro_area $core_target [expr {$utilization * 100.0}]]
-puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um, utilization %.2f%%" \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um, starting utilization %.2f%%" \
   $width $height [expr {$width * $height / 1e6}] \
   [expr {$width - 2.0 * $margin_x}] [expr {$height - 2.0 * $margin_y}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

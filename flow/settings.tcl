@@ -12,6 +12,10 @@ set srams [list $bank_master $rmc_master $probe_master]
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # floorplan
+# The outline was fixed at RTL freeze from 46% starting utilization of the synthesized netlist with the
+# macros, so a later RTL change keeps it.
+set die_width 3672.0
+set die_height 1836.0
 set utilization 0.46
 set aspect_ratio 2.0
 set core_margin 10.0

@@ -4,6 +4,7 @@ source flow/settings.tcl
 # targets from the specification's floorplan and scan sections
 set target_utilization 0.46
 set target_aspect 2.0
+set target_die {3672.0 1836.0}
 set target_column_channel 120.0
 set target_row_channel 80.0
 set target_north_band 130.0
@@ -79,7 +80,9 @@ proc small_sram {master} {
 # outline and utilization
 check outline {
   set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-  result outline [expr {abs($aspect - $target_aspect) < 0.01 && $aspect_ratio == $target_aspect}] \
+  lassign $target_die target_width target_height
+  set fixed [expr {abs($die_x1 - $die_x0 - $target_width) < 0.001 && abs($die_y1 - $die_y0 - $target_height) < 0.001}]
+  result outline [expr {$fixed && abs($aspect - $target_aspect) < 0.01 && $aspect_ratio == $target_aspect}] \
     [format "die %.1f x %.1f um, aspect %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
 }
 
