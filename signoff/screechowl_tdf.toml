@@ -119,6 +119,7 @@ plusargs = [
   "+test=feed_behind +seed=16",
   "+test=write_one +seed=17",
   "+test=framing_break +seed=18",
+  "+test=feed_meet +seed=19",
 ]
 
 # macros, with the bench's quiet models and the flow's run-time LEF copies, which add an antenna

@@ -28,7 +28,8 @@ feed_stop:+test=feed_stop +seed=14
 feed_realign:+test=feed_realign +seed=15
 feed_behind:+test=feed_behind +seed=16
 write_one:+test=write_one +seed=17
-framing_break:+test=framing_break +seed=18"
+framing_break:+test=framing_break +seed=18
+feed_meet:+test=feed_meet +seed=19"
 
 wanted=" ${*:-all} "
 

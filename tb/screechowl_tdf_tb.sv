@@ -342,6 +342,8 @@ module screechowl_tdf_tb;
   bit  source_jump [4];
   int  us_report [$];
   int  us_written_end [$];
+  int  sink_hold_pairs;
+  int  sink_hold_until [int];
   logic [31:0] flags_seen;
 
   // AXI responses: the first cycle in which bvalid or rvalid is high
@@ -1408,6 +1410,12 @@ module screechowl_tdf_tb;
       us_first_taken[4 * number + port] = cycle;
     if (number >= 0 && us_board[port].next_pair == PAIRS && us_board[port].received[number] == PAIRS)
       note_symbol_passed(port, real'(us_first_taken[4 * number + port]), "upstream");
+
+    // held symbol: ready low from the next falling edge
+    if (number >= 0 && us_board[port].next_pair == sink_hold_pairs && sink_hold_until.exists(4 * number + port)) begin
+      sink_stall_from[port] = cycle;
+      sink_stall_until[port] = sink_hold_until[4 * number + port];
+    end
   endfunction
 
   // a cut symbol that must end with the last pair that vec_us wrote
@@ -1467,7 +1475,8 @@ module screechowl_tdf_tb;
       // Gaps of several cycles let the feeds catch up with VW and wait right behind it.
       if (us_spread && beat % 2 == 0 && extra + 3 <= slack && random_word() % 32 == 0)
         extra += random_range(3, (slack - extra < 9) ? slack - extra : 9);
-      if (beat % 2 == 0 && extra < slack && random_word() % 64 == 0)
+      // An overridden start is the cycle of beat 0 itself.
+      if (beat % 2 == 0 && extra < slack && random_word() % 64 == 0 && (beat > 0 || !us_start_override.exists(number)))
         extra++;
       us_plan.push_back(start + beat + beat / 2 + extra);
     end
@@ -3047,6 +3056,51 @@ module screechowl_tdf_tb;
     finish_run(1'b0);
   endtask
 
+  // Every port takes pairs 0 to 1,012 of each upstream symbol of periods 1 to 11 and then holds ready low
+  // until cycle 60 - 2N of the next upstream period, which is the next period (2, 3, 6, 7, 10, 11) or the
+  // one after a downstream period (5, 9, 13). The feed reads pair 1,023 close to the write of that
+  // period's beat 0. Every symbol must arrive whole, the next one from its first pair, with no flag.
+  task automatic test_feed_meet();
+    int next;
+    int across;
+    int step [2];
+    int beat_cycle;
+    int release_cycle;
+    set_frame(4, 1, 1);
+    plain_symbols();
+
+    // Ten pairs wait in the FIFO (depth 6), the prefetch buffer and the output register, so pair 1,023
+    // stays in the ring.
+    sink_hold_pairs = PAIRS - 11;
+    traffic_setup(15);
+
+    // Beat 0 comes one cycle later in each period that ends a hold, from cycle 60, while each port's
+    // release stays in one cycle of the period. A release moves in port cycles of 1.5 core cycles, so with
+    // beat 0 fixed a port's clock phase can leave the meeting cycle out of its reach.
+    step = '{0, 0};
+    for (int number = 1; number <= 11; number++) begin
+      if (downstream_of(number))
+        continue;
+      next = downstream_of(number + 1) ? number + 2 : number + 1;
+      across = next - number - 1;
+      beat_cycle = 60 + step[across];
+      us_start_override[next] = beat_cycle;
+      step[across]++;
+      for (int port = 0; port < PORTS; port++) begin
+        release_cycle = 60 - 2 * port;
+        sink_hold_until[4 * number + port] = period_start(next) + release_cycle;
+        $display("note: port %0d holds period %0d until %0d cycles before beat 0 of period %0d", port, number,
+                 beat_cycle - release_cycle, next);
+      end
+
+      // Lane N writes only pairs 0 to 510 of the downstream symbol while pair 1,023 waits.
+      if (across)
+        for (int port = 0; port < PORTS; port++)
+          ds_loose[4 * (number + 1) + port] = 1'b1;
+    end
+    finish_run(1'b0);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // write-one pulses against hardware events
   //
@@ -3515,10 +3569,16 @@ module screechowl_tdf_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "feed_meet")
+      test_feed_meet();
+  end
+
+  initial begin
+    wait (bench_ready);
     case (test_name)
       "workload", "clock_restart", "port_reset", "core_reset", "rmc", "sync", "turnaround", "strobe", "vec_us_rules",
       "axi", "clock_stop", "zero_lead", "read_end", "feed_stop", "feed_realign", "feed_behind", "write_one",
-      "framing_break": ;
+      "framing_break", "feed_meet": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -3579,6 +3639,7 @@ module screechowl_tdf_tb;
       sink_stall_until[port] = NEVER;
       source_jump[port] = 1'b0;
     end
+    sink_hold_pairs = NEVER;
     us_halt_period = -1;
     us_halt_beats = PAIRS;
     flags_seen = '0;
