@@ -825,8 +825,11 @@ pipelined further across the die.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long edges north and south, from 46% starting
-utilization of the synthesized area with the macros included. The ten macros
+The outline is a 2:1 rectangle of 3,672 by 1,836 um, long edges north and
+south, fixed at RTL freeze from 46% starting utilization of the synthesized
+area with the macros included (45.9% for release 1.0's netlist). A later RTL
+change keeps it. The repaired netlist of release 1.1 (3,050,247 um\ :sup:`2`
+with the macros) fills 46.0% of its 3,651.8 by 1,814.2 um core. The ten macros
 take 2.67 mm\ :sup:`2` (eight banks of 683.1 by 416.5 um, the RMC buffer of
 479.8 by 397.5 um, the probe store of 455.3 by 446.5 um).
 

@@ -205,10 +205,10 @@ The test command, which CI runs:
 It runs two halves side by side. The simulation half: the cyclic Gray
 pointer test at every FIFO depth from 6 to 12; the workload and turnaround
 runs at depths 6, 8 and 12; `signoff run signoff/screechowl_tdf.toml --only
-lock,design,bench,coverage,mutants`, which runs the eighteen bench runs
+lock,design,bench,coverage,mutants`, which runs the nineteen bench runs
 (about 12 minutes together). The flow
 half: the flow from ORFS synthesis through detailed placement (`make place`),
-then three branches side by side: the floorplan target check and its three
+then three branches side by side: the floorplan target check and its four
 failing cases, the flow check (unconstrained endpoints, macro legality,
 supply pins, power grid, no AXI input-to-output path) and its three failing
 cases, the four-state check in Icarus on the synthesized netlist and its
@@ -326,17 +326,19 @@ electrical passing and stopped on the two stale rows of `signoff/pending`
 same database, followed by `make reset-timing` and `make cell-breakdown`,
 which pass (run record signoff-6).
 
-**RTL freeze.** The RTL is frozen at its last change, 204a0d7, which
-repairs the upstream feed, the write-one pulses and the lane's written range
-after release 1.0; each repair came with a bench run that fails on release
-1.0's RTL (c0d3d41, run record signoff-11). A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The
-outline is a 2:1 rectangle from 45.9% starting utilization of the
-synthesized netlist with the macros: 3,672 x 1,836 um (die area 6,741,792
-um2) in release 1.0, and 3,677.4 x 1,838.7 um with the repaired RTL (its
-floorplan check in a clean clone of commit 83b1773). The sign-off's IR feed
-points at the strap ends (`signoff/strap_ends.toml`) follow the outline and
-are written again by `make strap-ends`.
+**RTL freeze.** The RTL is frozen at its last change, 6db3b53, which keeps
+an upstream symbol whose beat 0 is written in the cycle in which the feed
+reads the last pending pair. The repairs before it (204a0d7) mend the upstream
+feed, the write-one pulses and the lane's written range after release 1.0;
+each repair came with a bench run that fails on the RTL before it (c0d3d41,
+run record signoff-11). A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The outline is fixed at RTL
+freeze: a 2:1 rectangle of 3,672 x 1,836 um (die area 6,741,792 um2) from
+46% starting utilization (45.9% for release 1.0's netlist). The floorplan
+stage keeps it for every netlist; the repaired netlist fills 46.04% of the
+core (floorplan log of signoff-13). The sign-off's IR feed points at the
+strap ends (`signoff/strap_ends.toml`) follow the outline and are written
+again by `make strap-ends`.
 
 **Closed.** Function (bench, gate-level simulation, equivalence, coverage),
 timing in both modes at every corner including `clk_cfg` into `clk_core` at
@@ -433,7 +435,8 @@ Open, each with its figure:
   down by origin.
 - Mutants: with the RTL repairs, the draw of the sign-off's mutants check
   left four survivors on design.json's twelve runs and two with the bench's
-  other six runs as an extra bench (run record signoff-11); at a release only
+  other six runs as an extra bench (run record signoff-11; a seventh, feed_meet,
+  came later and has not yet been through the mutants check); at a release only
   design.json's runs count. Survivor 13 removes the reset of the RMC
   buffer's read arbiter pointer (`read_first_q`). The pointer decides only
   which downstream lane gets its RMC word first when two or more lanes ask in
