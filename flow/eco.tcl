@@ -16,6 +16,7 @@ set_dont_use $dont_use
 set work [file rootname $eco_out]_work
 source flow/post_route.tcl
 source flow/stage_report.tcl
+source flow/clock_late.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} {met1 0.35 met2 0.35 met3 0.0} {
@@ -29,14 +30,38 @@ load_extraction $work/routed.odb
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [expr {[sta::max_capacitance_violation_count] + [llength [sram_output_nets]]}]
 set antennas [llength [antenna_nets $work/antennas.rpt]]
+set insertion [late_insertion]
 puts "eco: $slew_misses slew, $cap_misses capacitance, $antennas antenna nets,\
-  setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]]"
+  setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]],\
+  core and configuration insertion [format %.3f $insertion] ns"
 stage_report eco
 
-if {$slew_misses + $cap_misses + $antennas > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# The first pass mends late clock branches, with the usual repair after it.
+set first ""
+if {$insertion > $late_insertion_target - $late_margin} {
+  set first {
+    late_clock_fix
+    repair_design -slew_margin 20 -cap_margin 20
+    if {[worst_slack -max] < 0 && [catch {repair_timing -setup -setup_margin 0.05} message]} {
+      puts "eco: setup repair stopped: $message"
+    }
+    if {[worst_slack -min] < 0 && [catch {repair_timing -hold -hold_margin 0.02} message]} {
+      puts "eco: hold repair stopped: $message"
+    }
+  }
+}
+if {$slew_misses + $cap_misses + $antennas > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || $first ne ""} {
   remove_fillers
   global_route -congestion_iterations 20 -allow_congestion
-  repair_passes eco 3 ""
+  repair_passes eco 3 $first
+  # The estimate of a change missed its routed arrival by up to 0.05 ns in the trials, so a tree still
+  # within half the margin of the target is mended once more on the new extraction.
+  set insertion [late_insertion]
+  puts "eco: core and configuration insertion [format %.3f $insertion] ns after the passes"
+  if {$first ne "" && $insertion > $late_insertion_target - $late_margin / 2} {
+    repair_passes eco 3 $first
+    puts "eco: core and configuration insertion [format %.3f [late_insertion]] ns after a second round"
+  }
   # As in the detailed route stage: the tie cells' padding served legalization, and the check leaves it
   # out (signoff-12's ECO stage stopped with DPL-0033, a failed padding check on two flops).
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

@@ -39,7 +39,7 @@ KEY_cts := flow/cts.tcl flow/clock_trunk.tcl flow/clock_buffer.tcl flow/stage_re
 KEY_global_route := flow/global_route.tcl flow/repeaters.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_detail_route := flow/detail_route.tcl flow/post_route.tcl flow/repeaters.tcl flow/clock_balance.tcl flow/clock_buffer.tcl flow/extract.tcl \
   flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
-KEY_eco := flow/eco.tcl flow/post_route.tcl flow/repeaters.tcl flow/extract.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
+KEY_eco := flow/eco.tcl flow/clock_late.tcl flow/clock_buffer.tcl flow/post_route.tcl flow/repeaters.tcl flow/extract.tcl flow/stage_report.tcl flow/tree_constraints.tcl $(STAGE_SETTINGS) $(TIMING_INPUTS)
 KEY_final := flow/final.tcl
 KEY_gds := flow/gds.sh flow/gds.py
 
