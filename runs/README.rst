@@ -95,3 +95,7 @@ the runs that decided something.
   route stage's own setup figure against a new timer session's, the
   antenna net that diodes do not mend, and the clock trees at ss after the
   balance's route.
+* ``signoff-13.rst``: ``make signoff`` of the repaired RTL at the fixed
+  outline, which ends SIGNOFF PASS; the clock trees on the kit's rules at
+  every corner, and the ECO stage's late clock branches tried on
+  signoff-12's database.

@@ -25,7 +25,7 @@ route-3,2026-12-24,50de9b1,make signoff from an empty build folder through detai
 eco-5,2026-12-24,50de9b1,ECO stage of make signoff with long-net repeaters; stopped in pass 2 (figures after pass 1 on the stage's own extraction: 14 slew pins),0.327,0.00,0.047,,,6624661,
 eco-6,2026-12-24,d300c8d,ECO stage of make signoff with repeaters counted from the routed wire; five passes; 1 slew pin left (stage's own extraction),0.320,0.00,0.048,,0,6624661,
 signoff-5,2026-12-24,d300c8d,whole sign-off run in make signoff on eco-6 (SIGNOFF OPEN on electrical only: 1 slew pin and 1 capacitance pin; 29 passed),0.275,0.000,0.060,,0,6624661,58169
-release-1,2026-12-24,9129f8b,release run (--release) on eco-6 (SIGNOFF FAIL: electrical, 1 slew and 1 capacitance pin; 30 passed),0.275,0.000,0.060,,0,6624661,58169
+release-1,2026-12-24,9129f8b,"release run (--release) on eco-6 (SIGNOFF FAIL: electrical, 1 slew and 1 capacitance pin; 30 passed)",0.275,0.000,0.060,,0,6624661,58169
 eco-7,2026-12-24,3e35498,ECO stage of make signoff with repeater paths round the SRAMs and SRAM outputs measured against 90% of their limit; two passes; no slew or capacitance pin left (stage's own extraction),0.324,0.00,0.047,,0,6624661,58154
 release-2,2026-12-24,fe4034f,release run (--release) on eco-7 beside signoff-6 (SIGNOFF FAIL: record only; excepted_endpoints 6100 against signoff-5's recorded 6104; 30 passed),0.278,0.000,0.058,,0,6624661,58154
 signoff-6,2026-12-24,fe4034f,whole sign-off run on eco-7 (SIGNOFF PASS; 30 passed),0.278,0.000,0.058,,0,6624661,58154
@@ -47,3 +47,4 @@ signoff-10b,2026-12-25,85ef0d2,make signoff from an empty build folder (2 h 56 m
 signoff-11t,2026-12-26,f47f8b0,detailed route stage alone on 6 threads from the global route of release 1.0's RTL; stopped in the route of pass 1 (figures on the stage's own extraction before pass 1),0.086,,0.039,,,6624661,
 signoff-11,2026-12-26,965d359 then 7eda912,make signoff from an empty build folder with the repaired RTL; stopped by the end of its session in pass 4 of the detailed route stage (figures on the stage's own extraction before pass 4),0.092,,0.024,,,6644623,
 signoff-12,2026-12-26,5da4782,make signoff from an empty build folder with the repaired RTL; stopped by an error in the ECO stage after 5 h 16 min (setup and antenna from a new timer session on the detailed route database with the kit's max extraction),-0.292,,0.037,,,6644623,
+signoff-13,2026-12-26,69e5a38 then 7163d85,make signoff from an empty build folder on 12 threads with the repaired RTL at the fixed outline; SIGNOFF PASS (30 checks),0.131,0.00,0.075,0,0,6624661,55665
