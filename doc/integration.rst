@@ -7,22 +7,17 @@ with ten SRAM macros, and the chip carries two copies of it, one for each group
 of four lines. Its ports and registers are given in *Screechowl-TDF
 interface*, and its operation in *Screechowl-TDF specification*.
 
-The RTL in this revision repairs three faults of release 1.0's (the upstream
-feed across a stop, a realign or a downstream period, the write-one pulses,
-and the written pairs at a lane framing break; run record signoff-11). Its
-layout is not yet signed off, so the committed views and the figures below
-are release 1.0's, whose RTL has those faults.
-
-Release 1.0 is signed off at its own level. The whole sign-off run signoff-6,
-on the database of the ECO run eco-7 (built at commit 3e35498), ends SIGNOFF
-PASS with 30 checks passed and nothing open (see `Open items`_). Each figure
-below names the run that gave it; figures named for signoff-5 and eco-6 come
-from the run before, whose database differs from eco-7's only in the ECO
-stage's repair passes after its route (the clock trees, reset trees and port
-paths are the same), and were not measured again where signoff-6 does not
-give them. Figures marked *estimate* rest on the SRAMs' typical-only
-Liberty, which the block's timing derates by 10% at every corner, or on their
-estimated power.
+The RTL in this revision repairs four faults of release 1.0's (the upstream
+feed across a stop, a realign or a downstream period and at its last pending
+read, the write-one pulses, and the written pairs at a lane framing break;
+run records signoff-11 and signoff-13). Its layout, at the same outline, is
+signed off: the sign-off run of signoff-13 ends SIGNOFF PASS with 30 checks
+passed and nothing open (see `Open items`_), and the committed views come
+from its final database. Each figure below names the run that gave it.
+Figures named for signoff-5, signoff-6, eco-6 and eco-7 are release 1.0's,
+whose RTL has those faults, and were not measured again on the new layout.
+Figures marked *estimate* rest on the SRAMs' typical-only Liberty, which the
+block's timing derates by 10% at every corner, or on their estimated power.
 
 Two copies on the chip
 ----------------------
@@ -99,12 +94,11 @@ The block times ``clk_cfg`` and ``clk_core`` together as synchronous clocks, wit
 every rising edge of ``clk_cfg`` on a rising edge of ``clk_core``. The chip must
 divide the core clock by two and deliver both so that their rising edges line
 up at the block's registers, which means balancing the two pins to the block's
-own insertion delays (see `Clock trees`_). signoff-5 timed them with no offset
-between the two pins. Its worst setup path at ss (+0.275 ns) lies inside
-``clk_core``. The worst path from ``clk_cfg`` into ``clk_core``, with the
-configuration clock's 0.75 ns uncertainty, keeps +0.793 ns at ss
-(``report_checks -from clk_cfg -to clk_core`` on eco-6's final database with
-signoff-5's parasitics, read as the reset timing report reads them). Any offset that the chip leaves between the two pins comes out
+own insertion delays (see `Clock trees`_). signoff-13 timed them with no
+offset between the two pins. Its worst setup path at ss (+0.131 ns) runs
+from ``clk_cfg`` into ``clk_core`` (``u_regs.g_reg[8]`` into the saturation
+register of upstream lane 3), with the configuration clock's 0.75 ns
+uncertainty. Any offset that the chip leaves between the two pins comes out
 of this margin.
 
 The port clocks are asynchronous to the core and to one another. The clock
@@ -222,10 +216,11 @@ not been run.
 
 Inside the block each raw reset reaches its registers within one core period
 (a 12.58 ns maximum delay), and recovery and removal are timed from each
-synchronizer's output. ``make reset-timing`` on the final database of eco-6,
-with the parasitics of signoff-5, times all 1,693 reset pins in ``func``:
+synchronizer's output. ``make reset-timing`` on the final database of
+signoff-13, with its sign-off parasitics, times all 1,743 reset pins in
+``func``:
 
-.. list-table:: Reset slack by domain, eco-6
+.. list-table:: Reset slack by domain, signoff-13
    :header-rows: 1
 
    * - Domain
@@ -233,28 +228,28 @@ with the parasitics of signoff-5, times all 1,693 reset pins in ``func``:
      - Removal at ff
      - Reset pin to synchronizer at ss
    * - core
-     - +3.805 ns
-     - +0.341 ns
-     - +11.588 ns
+     - +3.874 ns
+     - +0.381 ns
+     - +11.567 ns
    * - port 0
-     - +15.635 ns
-     - +0.241 ns
-     - +10.646 ns
+     - +14.993 ns
+     - +0.227 ns
+     - +8.901 ns
    * - port 1
-     - +15.913 ns
-     - +0.292 ns
-     - +10.337 ns
+     - +16.149 ns
+     - +0.250 ns
+     - +8.908 ns
    * - port 2
-     - +16.107 ns
-     - +0.171 ns
-     - +9.775 ns
+     - +15.958 ns
+     - +0.167 ns
+     - +9.122 ns
    * - port 3
-     - +15.990 ns
-     - +0.239 ns
-     - +10.081 ns
+     - +14.589 ns
+     - +0.262 ns
+     - +9.256 ns
 
-The slack check of signoff-5 gives the same worst figures, +3.805 ns of
-recovery at ss and +0.171 ns of removal at ff.
+The slack check of signoff-13 gives the same worst figures, +3.874 ns of
+recovery at ss and +0.167 ns of removal at ff.
 
 Port budgets
 ------------
@@ -326,7 +321,7 @@ block's clock pin plus the mean arrival below. The chip balances its tree so
 that this edge lines up with the neighbour's registers. The figures are the
 same in ``func`` and ``shift``.
 
-.. list-table:: Mean clock arrival at the block's registers, signoff-5
+.. list-table:: Mean clock arrival at the block's registers, signoff-13 (``make check-clock-tree``)
    :header-rows: 1
 
    * - Clock
@@ -334,54 +329,50 @@ same in ``func`` and ``shift``.
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk_core``
-     - 3.231 ns
-     - 1.817 ns
-     - 1.191 ns
+     - 3.145 ns
+     - 1.769 ns
+     - 1.161 ns
    * - ``clk_cfg``
-     - 3.097 ns
-     - 1.717 ns
-     - 1.116 ns
+     - 3.131 ns
+     - 1.754 ns
+     - 1.135 ns
    * - ``clk_p0``
-     - 1.728 ns
-     - 0.963 ns
-     - 0.646 ns
+     - 1.739 ns
+     - 0.970 ns
+     - 0.649 ns
    * - ``clk_p1``
-     - 1.776 ns
-     - 0.989 ns
-     - 0.663 ns
+     - 1.789 ns
+     - 0.997 ns
+     - 0.668 ns
    * - ``clk_p2``
-     - 1.815 ns
-     - 1.012 ns
-     - 0.678 ns
+     - 1.807 ns
+     - 1.006 ns
+     - 0.673 ns
    * - ``clk_p3``
-     - 1.829 ns
-     - 1.018 ns
-     - 0.683 ns
+     - 1.835 ns
+     - 1.021 ns
+     - 0.684 ns
 
-In signoff-5 every port meets its budget. The input paths keep +1.380 ns of
-setup slack at ss (``vec_us_valid``) and +0.881 ns of hold slack at ff
-(``vec_us_data[69]``). The output paths keep +2.404 ns of setup slack at ss
-(``vec_ds_data[127]``) and +0.577 ns of hold slack at ff
-(``vec_ds_data[182]``). The block's worst setup path at ss (+0.275 ns) lies
-inside the block, and its worst hold path at ff (+0.060 ns) ends on the scan
-data pin of an upstream FIFO entry of port 1.
+In signoff-13 every port meets its budget. The output paths keep +2.354 ns
+of setup slack at ss (``vec_ds_data[128]``) and +0.590 ns of hold slack at ff
+(``vec_ds_data[228]``). The block's worst setup path at ss (+0.131 ns) runs
+from ``clk_cfg`` into ``clk_core``, and its worst hold path at ff (+0.075 ns)
+ends on the scan data pin of an upstream FIFO entry of port 1. The input
+paths' own figures were not read apart in signoff-13. In signoff-5 they kept
++1.380 ns of setup slack at ss (``vec_us_valid``) and +0.881 ns of hold slack
+at ff (``vec_us_data[69]``).
 
 Clock trees
 -----------
 
 The chip balances its clock tree to the block's insertion delay at each corner.
-The figures below come from ``scripts/check_clock_tree.sh`` on the final
-database of eco-6, from the clock pin to every register and SRAM clock pin.
-That check then extracted every corner with the platform's pattern rules, not
-with the kit's max rules that the flow and the sign-off use at ss, so the ss
-column is not measured as the specification's targets are. On the kit's max
-extraction the flow's own clock balance ended release 1.0's trees at 3.480
-ns of insertion and 0.496 ns of skew (run record route-5), before its last
-route. The check now extracts each corner with the kit's rules (max, nom and
-min); its figures on a new layout replace these once that layout is signed
-off.
+The figures below come from ``make check-clock-tree`` on the final database of
+signoff-13, from the clock pin to every register and SRAM clock pin, with each
+corner extracted on the kit's own rules (max at ss, nom at tt, min at ff), as
+the sign-off extracts them. They include the delay of the constraints'
+``clkbuf_8`` driver into the pin, about 0.33 ns at ss.
 
-.. list-table:: Insertion delay, earliest to latest sink, eco-6
+.. list-table:: Insertion delay, earliest to latest sink, signoff-13
    :header-rows: 1
 
    * - Tree
@@ -390,40 +381,39 @@ off.
      - ff
      - Target at ss
    * - ``clk_core``
-     - 2.873 to 3.366 ns
-     - 1.678 to 1.954 ns
-     - 1.150 to 1.343 ns
+     - 2.861 to 3.389 ns
+     - 1.606 to 1.905 ns
+     - 1.048 to 1.254 ns
      - 3.5 ns
    * - ``clk_cfg``
-     - 2.805 to 3.191 ns
-     - 1.613 to 1.853 ns
-     - 1.097 to 1.274 ns
+     - 2.970 to 3.399 ns
+     - 1.660 to 1.914 ns
+     - 1.075 to 1.240 ns
      - 3.5 ns
    * - ``clk_p0``
-     - 1.558 to 1.762 ns
-     - 0.887 to 1.005 ns
-     - 0.609 to 0.691 ns
+     - 1.594 to 1.837 ns
+     - 0.893 to 1.027 ns
+     - 0.603 to 0.686 ns
      - 3.0 ns
    * - ``clk_p1``
-     - 1.646 to 1.806 ns
-     - 0.942 to 1.031 ns
-     - 0.644 to 0.708 ns
+     - 1.621 to 1.898 ns
+     - 0.908 to 1.058 ns
+     - 0.615 to 0.708 ns
      - 3.0 ns
    * - ``clk_p2``
-     - 1.612 to 1.848 ns
-     - 0.919 to 1.056 ns
-     - 0.632 to 0.726 ns
+     - 1.630 to 1.895 ns
+     - 0.913 to 1.054 ns
+     - 0.617 to 0.703 ns
      - 3.0 ns
    * - ``clk_p3``
-     - 1.652 to 1.837 ns
-     - 0.942 to 1.049 ns
-     - 0.647 to 0.724 ns
+     - 1.752 to 1.899 ns
+     - 0.986 to 1.055 ns
+     - 0.663 to 0.707 ns
      - 3.0 ns
 
-The skew across core and configuration sinks is 0.560, 0.340 and 0.246 ns at
-ss, tt and ff, against 0.6 ns, and the worst port tree's skew is 0.237 ns at
-ss (``clk_p2``), against 0.5 ns. With the pattern rules, the clock check's
-mean arrivals differed from the sign-off's by up to 0.12 ns.
+The skew across core and configuration sinks is 0.539, 0.308 and 0.206 ns at
+ss, tt and ff, against 0.6 ns, and the worst port tree's skew is 0.276 ns at
+ss (``clk_p1``), against 0.5 ns.
 The port budgets count from the sign-off's figures in `Port budgets`_.
 
 Power
@@ -441,12 +431,15 @@ signoff-5 every pin and shape of both nets is connected.
 
 The static drop limit is 3% on each rail with 5 mW on every SRAM macro. The
 drops of the block and of the chip's grid add, so the chip's grid gets what the
-block leaves of the 3%. The ``ir`` check of signoff-5 takes the workload's
-power at tt and adds 5 mW to every SRAM macro, which gives 166.1 mW in all and
-8.0 to 9.4 mW for each macro (91.4 mW for all ten). The SRAM power is only
-what their Liberty states plus the 5 mW, so these figures are estimates.
+block leaves of the 3%. Since met5 is the kit's top metal and the block uses
+it, the chip can reach the straps only at their west and east ends, and the
+``ir`` check of signoff-13 feeds each rail there alone (132 points on ``VDD``
+and 134 on ``VSS``, ``signoff/strap_ends.toml``). It takes the workload's
+power at tt and adds 5 mW to every SRAM macro, 163.54 mW in all. The SRAM
+power is only what their Liberty states plus the 5 mW, so these figures are
+estimates.
 
-.. list-table:: Worst static drop, signoff-5 (estimate)
+.. list-table:: Worst static drop, fed at the strap ends, signoff-13 (estimate)
    :header-rows: 1
 
    * - Rail
@@ -454,22 +447,17 @@ what their Liberty states plus the 5 mW, so these figures are estimates.
      - At
      - Left for the chip's grid
    * - ``VDD``
-     - 0.041% (0.736 mV)
-     - SRAMs of the four odd banks, alike to 1 uV
-     - 2.959% (53.26 mV)
+     - 0.552% (9.93 mV)
+     - ``clkbuf_1_1__f_core_tap_row_1``, row channel
+     - 2.448% (44.07 mV)
    * - ``VSS``
-     - 0.046% (0.827 mV)
-     - SRAMs of the four even banks, alike to 1 uV
-     - 2.954% (53.17 mV)
+     - 0.556% (10.0 mV)
+     - ``clkbuf_1_1__f_core_tap_row_1``, row channel
+     - 2.444% (44.0 mV)
 
-The check of signoff-5 holds every met5 strap at its supply along its whole
-length. Since met5 is the kit's top metal and the block uses it, the chip can
-reach the straps only at their west and east ends. Fed at those ends alone
-(132 points on ``VDD`` and 134 on ``VSS``, ``signoff/strap_ends.toml``), the
-same database and power give 0.567% (10.2 mV) on ``VDD`` and 0.574% (10.3 mV)
-on ``VSS``, worst in the middle of the block (run record rebuild-1). That
-leaves the chip's grid 2.426% (43.7 mV) of the 3% up to the strap ends, and
-the sign-off configuration now feeds its IR check at the strap ends.
+Release 1.0's check (signoff-5) held every met5 strap at its supply along its
+whole length and gave 0.046% at most; fed at the strap ends, the same
+database gave 0.574% (run record rebuild-1).
 
 Fill, density and keep-out
 --------------------------
@@ -493,7 +481,7 @@ Scan
 Every flop is a scan flop, in 16 chains that do not mix clocks. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains, eco-6
+.. list-table:: Scan chains, signoff-13
    :header-rows: 1
 
    * - Chains
@@ -501,7 +489,7 @@ from ``scan_in[k]`` to ``scan_out[k]``.
      - Flops in each chain
    * - 0 to 9
      - ``clk_core``
-     - 716, 716, 718, 723, 720, 721, 716, 725, 721, 720
+     - 721, 721, 721, 730, 721, 730, 721, 730, 729, 722
    * - 10, 11
      - ``clk_cfg``
      - 182, 182
@@ -510,25 +498,20 @@ from ``scan_in[k]`` to ``scan_out[k]``.
      - 663 each
 
 ``scan_en`` selects the scan inputs and is also the test enable of every clock
-gate. Its tree reaches 10,312 pins, and its worst arrival at ss, with the
-port's sign-off driver, is what the tester must allow between changing
-``scan_en`` and the capture edge. On the database of release 1.0 it is 23.733
-ns, behind up to 46 buffers (run record rebuild-1). With ``scan_en`` changed
-20 ns after a clock edge, as every scan input is, the first edge after the
-change must not capture, and the second, 60 ns after the change, may.
-``make scan-enable-timing`` measures it on a database and fails above 20 ns.
-The tree of release 1.1's flow, built by position, reached 9.953 ns on the
-database after its first repair pass (run record route-5), so the first edge
-after the change may capture there; the figure of its final database will
-replace this one. ``test_mode`` bypasses the reset synchronizers, so the tester drives every
+gate. Its worst arrival at ss, with the port's sign-off driver, is what the
+tester must allow between changing ``scan_en`` and the capture edge. On the
+final database of signoff-13 it is 8.593 ns, behind 7 to 19 buffers (``make
+scan-enable-timing``, which fails above 20 ns). With ``scan_en`` changed 20 ns
+after a clock edge, as every scan input is, the first edge after the change
+may capture. ``test_mode`` bypasses the reset synchronizers, so the tester drives every
 reset from its pin. In ``shift`` both are high and every clock pin runs at
 25 MHz with edges aligned. The tester drives ``scan_in`` and samples ``scan_out``
 20 ns, half the period, after the edge. In ``func`` both are held low.
 
 The chain lengths come from the scan shift simulation on the final database of
-eco-6, in which all 16 chains shifted (10,212 flops). The ``shift`` mode meets
-timing in signoff-5 at every corner, with a worst setup or recovery slack of
-+4.826 ns at ss and a hold slack of +0.060 ns at ff. No capture mode is
+signoff-13, in which all 16 chains shifted (10,262 flops). The ``shift`` mode
+meets timing in signoff-13 at every corner, with a worst setup or recovery
+slack of +5.286 ns at ss and a hold slack of +0.075 ns at ff. No capture mode is
 constrained, and the equivalence check compares the netlists with ``scan_en``
 and ``test_mode`` at 0 only.
 
@@ -538,8 +521,8 @@ Views
 ``make views`` builds every view from the final database into
 ``build/flow/views_out``. The LEF and the timing models are also committed in
 ``views/``, and the sign-off run compares them with a fresh build. The views
-in ``views/`` were rebuilt from the database of eco-7 (``make update-views``)
-before signoff-6 ran, and its rebuilt check passes.
+in ``views/`` were rebuilt from the final database of signoff-13 by ``make
+signoff`` before its sign-off run, and its rebuilt check passes.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +531,7 @@ before signoff-6 ran, and its rebuilt check passes.
      - Notes
    * - GDS
      - the flow's own (``make final``); DRC without density and LVS pass in
-       signoff-6
+       signoff-13
    * - abstract LEF (``lef/screechowl_tdf.lef``)
      - every used layer blocked whole over the core; signal pins on the
        outline, supplies ``VDD`` and ``VSS``
@@ -557,8 +540,8 @@ before signoff-6 ran, and its rebuilt check passes.
        hold arcs, and the ports' SDC drivers (``buf_2`` on inputs,
        ``clkbuf_8`` on clocks) are taken out of every arc, so the chip's own
        driver adds its delay once. ``make check-views`` gives the flat run's
-       port slack within 20 ps at each corner and mode (15 ps at most on
-       eco-7's views). Paths through the SRAMs are estimates.
+       port slack within 20 ps at each corner and mode (18 ps at most on
+       signoff-13's views). Paths through the SRAMs are estimates.
    * - netlist
      - with and without supply pins; fill, tap and decap cells left out
    * - SPEF
@@ -570,12 +553,8 @@ before signoff-6 ran, and its rebuilt check passes.
 Open items
 ----------
 
-``signoff/pending`` is empty: signoff-6 leaves no check open. The two
-electrical misses of signoff-5 (one slew pin on a repeater piece across the
-SRAM of bank (1, odd), and one SRAM output at 27.77 fF against 27.56) were
-fixed in the ECO stage of eco-7, which spaces repeaters along paths round the
-SRAMs and buffers every SRAM output above 90% of its limit (run record
-eco-7). The block has no fill and no density check.
+``signoff/pending`` is empty: signoff-13 leaves no check open. The block has
+no fill and no density check.
 The longest hold-offs that the specification gives for the turnaround
 interlock (``pN_ds_ready`` low for 120 port cycles, ``pN_us_valid`` low for
 240) are bounds that the design stays far below. A first pair after a framing

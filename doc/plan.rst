@@ -709,7 +709,8 @@ cts-3, groute-6 and signoff-10). Its global route database, before any diode
 and before the repair passes after the detailed route, and the final
 database of its first complete ``make signoff`` (signoff-10b, whose sign-off
 run fails only the clock pins' slew at tt) are compared below with release
-1.0's final database (rebuild-1), all by ``make cell-breakdown``.
+1.0's final database (rebuild-1) and with the signed-off layout of the
+repaired RTL (signoff-13), all by ``make cell-breakdown``.
 
 .. list-table::
    :header-rows: 1
@@ -718,39 +719,49 @@ run fails only the clock pins' slew at tt) are compared below with release
      - Release 1.0, final (cells, um\ :sup:`2`)
      - Release 1.1, global route (cells, um\ :sup:`2`)
      - Release 1.1, signoff-10b final (cells, um\ :sup:`2`)
+     - Release 1.1, signoff-13 final with the repaired RTL (cells, um\ :sup:`2`)
    * - synthesized logic
      - 37,440, 450,915
      - 37,440, 449,511
      - 37,440, 450,583
+     - 38,625, 457,133
    * - port and scan input buffers
      - 950, 8,504
      - 950, 8,454
      - 950, 8,472
+     - 970, 8,526
    * - ``scan_en`` tree
      - (among the repair buffers)
      - 464, 6,111
      - 464, 6,541
+     - 504, 7,043
    * - channel repeaters
      - 983, 7,493
      - 1,020, 7,699
      - 1,020, 7,801
+     - 1,078, 8,200
    * - repair buffers
      - 9,849, 94,045
      - 8,991, 75,080
      - 9,299, 82,614
+     - 9,426, 83,459
    * - SRAM input buffers and long-net repeaters
      - 523, 3,038
      - 816, 7,437
      - 927, 9,109
+     - 944, 9,359
    * - hold buffers
      - 16, 160
      - 10, 100
      - 19, 190
+     - 8, 80
    * - clock trees
      - 1,332, 33,370
      - 1,335, 29,019
      - 1,335, 29,019
+     - 1,316, 29,084
    * - tie cells
+     - 49, 184
      - 49, 184
      - 49, 184
      - 49, 184
@@ -758,10 +769,12 @@ run fails only the clock pins' slew at tt) are compared below with release
      - 7,012, 17,547
      - 0, 0
      - 3,135, 7,845
+     - 2,745, 6,869
    * - standard cells
      - 58,154, 615,256
      - 51,075, 583,595
      - 54,638, 602,359
+     - 55,665, 609,938
 
 The repair buffers fall by 858 and 18,965 um\ :sup:`2`, mostly those that
 split long wires (``wire`` 1,230 against 1,819, ``load_slew`` 46 against
@@ -877,10 +890,16 @@ Each port tree stays in its column's south region (3.0 ns insertion delay,
 0.5 ns skew). The flow builds the trunks by hand and the tree builder builds
 below the taps (run record cts-2). On the first route the core and
 configuration trees missed both ss targets (0.824 ns skew, 3.608 ns insertion),
-so the ECO stage balances them on extracted parasitics: it takes out the
-configuration root's extra stage and the taps whose sinks come latest, and
-puts delay cells ahead of the taps whose sinks come earliest (run records
-eco-1 and eco-2).
+so the first repair pass of the detailed route stage balances them on the
+route's extraction: it takes out the configuration root's extra stage and the
+taps whose sinks come latest, and puts delay cells ahead of the taps whose
+sinks come earliest (run records eco-1, eco-2 and route-5). On the repaired
+RTL's layout the trees end at 3.389 ns (core) and 3.399 ns (configuration) of
+insertion and 0.539 ns of skew at ss on the kit's max extraction. Should the
+routed trees still come within 0.08 ns of the insertion target, the ECO stage
+resizes clock gates, takes out or splits buffers on the way to the late sinks,
+keeping only the changes that its estimate shows to help (run record
+signoff-13).
 
 The grid has met1 rails, met4 stripes and met5 straps; the macros join it
 through met5 straps across their met4 rings, and the block's supply pins are
