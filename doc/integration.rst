@@ -12,8 +12,9 @@ feed across a stop, a realign or a downstream period and at its last pending
 read, the write-one pulses, and the written pairs at a lane framing break;
 run records signoff-11 and signoff-13). Its layout, at the same outline, is
 signed off: the sign-off run of signoff-13 ends SIGNOFF PASS with 30 checks
-passed and nothing open (see `Open items`_), and the committed views come
-from its final database. Each figure below names the run that gave it.
+passed and nothing open (see `Open items`_), its release run (release-4)
+ends SIGNOFF PASS with 31, and the committed views come from its final
+database. Each figure below names the run that gave it.
 Figures named for signoff-5, signoff-6, eco-6 and eco-7 are release 1.0's,
 whose RTL has those faults, and were not measured again on the new layout.
 Figures marked *estimate* rest on the SRAMs' typical-only Liberty, which the

@@ -99,3 +99,5 @@ the runs that decided something.
   outline, which ends SIGNOFF PASS; the clock trees on the kit's rules at
   every corner, and the ECO stage's late clock branches tried on
   signoff-12's database.
+* ``release-4.rst``: the release run of the repaired RTL on signoff-13's
+  database.

@@ -48,3 +48,4 @@ signoff-11t,2026-12-26,f47f8b0,detailed route stage alone on 6 threads from the 
 signoff-11,2026-12-26,965d359 then 7eda912,make signoff from an empty build folder with the repaired RTL; stopped by the end of its session in pass 4 of the detailed route stage (figures on the stage's own extraction before pass 4),0.092,,0.024,,,6644623,
 signoff-12,2026-12-26,5da4782,make signoff from an empty build folder with the repaired RTL; stopped by an error in the ECO stage after 5 h 16 min (setup and antenna from a new timer session on the detailed route database with the kit's max extraction),-0.292,,0.037,,,6644623,
 signoff-13,2026-12-26,69e5a38 then 7163d85,make signoff from an empty build folder on 12 threads with the repaired RTL at the fixed outline; SIGNOFF PASS (30 checks),0.131,0.00,0.075,0,0,6624661,55665
+release-4,2026-12-26,dea7e9d,release run (--release) on signoff-13 (SIGNOFF PASS; 31 passed),0.131,0.00,0.075,,0,6624661,55665

@@ -224,7 +224,9 @@ from the ECO stage on, and the whole build 3 hours 46 minutes from the
 start, in two commands since the first was stopped at the ECO stage. Of
 signoff-11's four mutant survivors on design.json's runs and two with the
 extra bench, only 13 is left in this draw, which takes the extra bench with
-``feed_meet``.
+``feed_meet``. ``feed_meet`` catches survivor 22 (the feed's queue flag no
+longer cleared on a drop), which signoff-11's record held to change no
+output; on this RTL that reasoning does not hold, and why was not read.
 
 Checks not run
 --------------

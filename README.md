@@ -14,7 +14,8 @@ nothing open, and the release run release-3 (`--release`, commit 4431aa6)
 ends SIGNOFF PASS with 31. The RTL in this commit repairs four faults of
 release 1.0's, and its layout is signed off too: `make signoff` from an empty
 build folder (signoff-13, RTL of 6db3b53, flow of 7163d85) ends SIGNOFF PASS
-with 30 checks passed and nothing open (see "Release 1.1").
+with 30 checks passed and nothing open, and its release run (release-4,
+commit dea7e9d) ends SIGNOFF PASS with 31 (see "Release 1.1").
 
 ![Routed layout](doc/images/routed.png)
 
@@ -66,7 +67,9 @@ sign-off run and reports 68 minutes. Its sign-off run ends SIGNOFF PASS with
 163.54 mW, 29 of 30 mutants caught. The clock trees meet their targets at ss
 on the kit's max extraction: 3.389 ns of core and 3.399 ns of configuration
 insertion against 3.5, 0.539 ns of skew against 0.6. The release run at the
-recording commit is recorded in run record release-4. The repairs went
+recording commit, release-4 (`--release`, commit dea7e9d), ends SIGNOFF PASS
+with 31 checks passed: the committed views equal those rebuilt from the
+database, and the figures equal the record. The repairs went
 into the new layout through the RTL, so no ECO script or metal patch of an
 earlier layout is kept for them.
 
@@ -80,7 +83,7 @@ wire capacitance, and in signoff-13 the two figures agree within 0.013 ns.
 
 | Target | Bar | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | PASS (signoff-13); release run in run record release-4 |
+| Sign-off | SIGNOFF PASS, release run at the recorded commit | PASS (signoff-6, release-3) | PASS (signoff-13, release-4) |
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 609,937.5 um2, 0.9% below 1.0 (signoff-13); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 72.170 mW, 3.4% below 1.0 (signoff-13); met |
 | `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7; 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | 3 h 46 min on 12 threads in signoff-13, in two commands (the first stopped at the ECO stage for a flow change); 2 h 56 min as one command on 8 threads in signoff-10b on release 1.0's RTL, which failed `clocks`; not met as one command on 8 threads |
@@ -277,7 +280,8 @@ uses ImageMagick's `convert`.
 ## State
 
 Release 1.0 is **signed off** at this level, and so is the layout of the
-repaired RTL in this commit. signoff-13's sign-off run (`signoff run
+repaired RTL in this commit, with its release run release-4 at commit
+dea7e9d (SIGNOFF PASS, 31 checks, run record release-4). signoff-13's sign-off run (`signoff run
 signoff/screechowl_tdf.toml -j 4 --record`, started by `make signoff` at
 7163d85) ends SIGNOFF PASS with 30 checks passed: bench, gate-level
 simulation, equivalence, RTL rules, coverage, mutants, placement, macros,
@@ -330,7 +334,6 @@ without overflow, DRC, LVS, antenna, IR drop and the views.
 
 Open, each with its figure:
 
-- Release 1.1's release run: run record release-4.
 - Release 1.1 area: 609,937.5 um2 of standard cells in signoff-13, 0.9%
   below release 1.0's 615,256 against the 5% bar (584,494); not met. The
   repairs add about 6,800 um2 at synthesis. Attempts: the flow's changes
@@ -362,7 +365,11 @@ Open, each with its figure:
   (met5 side-area ratio 7,514 against 6,612) has no remedy in the flow; the
   layout of signoff-13 has no such net.
 - Mutants: the sign-off's draw with the extra bench leaves survivor 13 (29
-  of 30 caught); at a release only design.json's runs count (86.7%).
+  of 30 caught); at a release only design.json's runs count, and release-4
+  caught 26 of 30 (86.7%, at least 85), leaving 13, 17, 21 and 22. The
+  extra bench catches 17 (`read_end`, `write_one`), 21 (`framing_break`)
+  and 22 (`feed_meet`), which the sign-off's bench of twelve runs cannot
+  hold.
   Survivor 13 removes the reset of the RMC buffer's read arbiter pointer
   (`read_first_q`). The pointer decides only which downstream lane gets its
   RMC word first when two or more lanes ask in the same cycle, and every
