@@ -16,7 +16,7 @@ include flow/views.mk
 include scripts/reports.mk
 
 # own tests
-.PHONY: ci gray-code bench bench-cases depth unit-cells fifo-loop four-state check-flow scan-shift check-clock-tree
+.PHONY: ci gray-code bench bench-cases depth unit-cells fifo-loop four-state scan-ports check-flow scan-shift check-clock-tree
 gray-code:
 	tests/gray_code/run.sh
 
@@ -45,6 +45,12 @@ fifo-loop:
 four-state: build/flow/synth.v
 	tests/four_state/run.sh
 	tests/four_state/run.sh case
+
+# scan_out is 0 at the RTL's ports in functional mode, shift and capture, from starts at ones and at
+# random, and the RTL without the tie of scan_out must fail
+scan-ports:
+	THREADS=$(THREADS) tests/scan_ports/run.sh
+	THREADS=$(THREADS) tests/cases/scan_ports_untied.sh
 
 # every scan chain shifts a pattern through, on the netlist of a database (default: the final one),
 # and a copy with one chain broken must fail
@@ -96,6 +102,7 @@ signoff: final
 	$(MAKE) THREADS=$(THREADS) scan-shift || status=1; \
 	$(MAKE) THREADS=$(THREADS) check-clock-tree || status=1; \
 	$(MAKE) THREADS=$(THREADS) four-state || status=1; \
+	$(MAKE) THREADS=$(THREADS) scan-ports || status=1; \
 	$(MAKE) THREADS=$(THREADS) bench-cases || status=1; \
 	$(MAKE) THREADS=$(THREADS) views update-views check-views || status=1; \
 	signoff run signoff/screechowl_tdf.toml -j 4 --record || status=1; \
@@ -106,17 +113,19 @@ signoff: final
 	$(MAKE) THREADS=$(THREADS) cell-breakdown || status=1; \
 	exit $$status
 
-# CI, in two halves side by side. The simulation half: the pointer code test, the depth sweep, then
-# the lock, the design description, every bench run, coverage and mutants. The flow half: the flow
-# through detailed placement, the floorplan targets and their failing cases, the flow checks and
-# their cases, the four-state check, the scan shift simulation on the placed netlist, and the early
-# sign-off run on the placed database, the last three side by side. CI fails if either half fails.
+# CI, in two halves side by side. The simulation half: the pointer code test, the depth sweep, the
+# scan ports check and its case, then the lock, the design description, every bench run, coverage
+# and mutants. The flow half: the flow through detailed placement, the floorplan targets and their
+# failing cases, the flow checks and their cases, the four-state check, the scan shift simulation on
+# the placed netlist, and the early sign-off run on the placed database, the last three side by side.
+# CI fails if either half fails.
 .PHONY: ci-tests ci-flow
 ci:
 	$(MAKE) -j 2 -Oline THREADS=$(THREADS) ci-tests ci-flow
 ci-tests:
 	$(MAKE) gray-code
 	$(MAKE) depth
+	$(MAKE) THREADS=4 scan-ports
 	signoff run signoff/screechowl_tdf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 ci-flow:
 	$(MAKE) THREADS=$(THREADS) place

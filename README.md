@@ -173,18 +173,20 @@ The test command, which CI runs:
 
 It runs two halves side by side. The simulation half: the cyclic Gray
 pointer test at every FIFO depth from 6 to 12; the workload and turnaround
-runs at depths 6, 8 and 12; `signoff run signoff/screechowl_tdf.toml --only
+runs at depths 6, 8 and 12; the scan ports check, which holds `scan_out` at
+0 at the RTL's ports in functional mode, shift and capture from starts at
+ones and at random, and its failing case, the RTL without the tie of
+`scan_out`; `signoff run signoff/screechowl_tdf.toml --only
 lock,design,bench,coverage,mutants`, which runs the nineteen bench runs
-(about 12 minutes together). The flow
-half: the flow from ORFS synthesis through detailed placement (`make place`),
-then three branches side by side: the floorplan target check and its four
-failing cases, the flow check (unconstrained endpoints, macro legality,
-supply pins, power grid, no AXI input-to-output path) and its three failing
-cases, the four-state check in Icarus on the synthesized netlist and its
-failing case, and the comparison of `signoff/strap_ends.toml` with a fresh
-one; the scan shift simulation through all 16 chains on the placed netlist
-and its failing case; and `signoff run --early` on the placed database. CI
-fails if any of them fails.
+(about 12 minutes together). The flow half: the flow from ORFS synthesis
+through detailed placement (`make place`), then three branches side by side:
+the floorplan target check and its four failing cases, the flow check
+(unconstrained endpoints, macro legality, supply pins, power grid, no AXI
+input-to-output path) and its three failing cases, the four-state check in
+Icarus on the synthesized netlist and its failing case, and the comparison
+of `signoff/strap_ends.toml` with a fresh one; the scan shift simulation
+through all 16 chains on the placed netlist and its failing case; and
+`signoff run --early` on the placed database. CI fails if any of them fails.
 
 CI does not run the flow past detailed placement. The supply connectivity
 check needs legal cell rows, so CI keeps detailed placement (about 100 s
@@ -200,8 +202,8 @@ The whole build and sign-off, from a clean checkout:
 It runs the flow to GDS (`make final`: clock trees, global route, the
 detailed route stage, the ECO stage, and `flow/gds.sh`), then our own checks
 on the final database (floorplan and routing layers, scan shift simulation,
-skew and insertion delay at ss, tt and ff, four-state check, the bench cases),
-the hand-off views and their check, the whole `signoff run` (recorded in
+skew and insertion delay at ss, tt and ff, four-state check, the bench cases)
+and the scan ports check on the RTL, the hand-off views and their check, the whole `signoff run` (recorded in
 `runs/signoff.csv`), and then the reports that read that run's parasitics and
 power: reset timing, the `scan_en` arrival, the worst paths, power by cell
 origin and the cell count. It fails if any of them fails; the open items are
