@@ -87,7 +87,7 @@ wire capacitance, and in signoff-13 the two figures agree within 0.013 ns.
 | Standard-cell area (`make cell-breakdown`) | 5% below 1.0: 584,494 um2 | 615,256 um2 (rebuild-1) | 609,937.5 um2, 0.9% below 1.0 (signoff-13); not met |
 | Standard-cell power (power check less the SRAMs' share) | 3% below 1.0: 72.48 mW | 74.718 mW (rebuild-1) | 72.170 mW, 3.4% below 1.0 (signoff-13); met |
 | `make signoff` from an empty build folder | one command, 5 hours on 8 threads | longer than a session in eco-7; 2 h 27 min of stages to GDS in rebuild-1, on a faster machine | 3 h 46 min on 12 threads in signoff-13, in two commands (the first stopped at the ECO stage for a flow change); 2 h 56 min as one command on 8 threads in signoff-10b on release 1.0's RTL, which failed `clocks`; not met as one command on 8 threads |
-| CI | 20 minutes | about 26 minutes (1,559 s) | 1,386 s for `.ci/run` in a clean local clone of fa7d9e6 with an empty HOME, alone on the machine (global placement 910 s of it), and 1,130 s for 7163d85; 663 s on the CI machine for 5388940; not met on this machine |
+| CI | 20 minutes | about 26 minutes (1,559 s) | 1,450 s for `.ci/run` in a clean local clone of f06f733 with an empty HOME, alone on the machine (global placement 942 s of it); 1,350 s on the CI machine for 53b504e; not met |
 
 Changes, each with its run record:
 
@@ -396,9 +396,9 @@ Open, each with its figure:
 - The placed cell count is 55,665 (2,745 of them diodes) against the
   planned 37,000, with the FIFO depth at its lower limit. The plan breaks it
   down by origin for releases 1.0 and 1.1 (signoff-10b and signoff-13).
-- CI time: a clean local clone of fa7d9e6 ran `.ci/run` with an empty HOME
-  in 1,386 s alone on the machine, over the 20 minutes aimed at; its flow
-  half waits 910 s on global placement (8 threads). A clone of 7163d85 took
-  1,130 s, and the CI machine ran commit 5388940 in 663 s.
+- CI time: a clean local clone of f06f733 ran `.ci/run` with an empty HOME
+  in 1,450 s alone on the machine, over the 20 minutes aimed at; its flow
+  half waits 942 s on global placement (8 threads). The CI machine ran
+  commit 53b504e in 1,350 s.
 - Metal fill is not drawn, and the density rules are not checked; they are
   left to the chip (integration notes).
